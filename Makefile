@@ -15,7 +15,7 @@ RESULTS = $(BUILD)/results/asap7/uplink_converter/base
 LOGS    = $(BUILD)/logs/asap7/uplink_converter/base
 REPORTS = $(BUILD)/reports/asap7/uplink_converter/base
 
-.PHONY: synth floorplan place cts route final ci-place check-place check-floorplan check-scan clean
+.PHONY: synth floorplan place cts route eco final flow signoff ci-place check-place check-floorplan check-scan clean
 
 # STAGES
 # Each stage starts from the database that the stage before saved.
@@ -32,7 +32,17 @@ cts: $(RESULTS)/3_place.odb
 	$(ORFS) do-cts
 
 route: $(RESULTS)/4_cts.odb
-	$(ORFS) do-route
+	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell
+
+# The ECO reads the routed database (5_3_fillcell.odb) and writes 5_route.odb,
+# which the final stage reads.
+eco: $(RESULTS)/5_3_fillcell.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+	  ECO_EXTRACT_ODB=5_3_fillcell.odb ECO_EXTRACT_SPEF=5_4_eco_before.spef
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_after \
+	  ECO_EXTRACT_ODB=5_route.odb ECO_EXTRACT_SPEF=5_4_eco_after.spef
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_report.tcl RUN_LOG_NAME_STEM=5_4_eco_report
 
 final: $(RESULTS)/5_route.odb
 	$(ORFS) do-final
@@ -45,10 +55,27 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb
 	$(MAKE) place
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb
 	$(MAKE) cts
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/4_cts.odb
 	$(MAKE) route
+$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb
+	$(MAKE) eco
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(MAKE) final
+
+# Every stage whose inputs changed, by content, through GDS.
+flow:
+	python3 scripts/stages.py --build $(BUILD) --cores $(NUM_CORES)
+
+# SIGN-OFF
+# The stages through GDS, then every check of signoff in both modes and
+# corners, then the project's own checks on the same database.
+signoff: flow
+	status=0; \
+	signoff run signoff/uplink_converter.toml || status=1; \
+	SPEF_SLOW=build/signoff/uplink_converter/parasitics/slow.spef \
+	SPEF_FAST=build/signoff/uplink_converter/parasitics/fast.spef \
+	  bash scripts/own_checks.sh || status=1; \
+	exit $$status
 
 # CI
 # Synthesis, floorplan and global placement, then the own checks on that

@@ -58,12 +58,11 @@ export CELL_AREA_GROWTH = 1.3
 export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export POST_RESIZE_TCL       = $(FLOW_DIR)/supplies.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/supplies.tcl
 
 # CLOCK TREE
 # The divider sits at the root and the SRAM clock pins join the register tree afterwards, so only
@@ -73,6 +72,18 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 20
+
+# GLOBAL ROUTE
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/supplies.tcl
+
+# DETAILED ROUTE
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# ECO
+# The ECO stage repairs what the routed database still misses, with hold
+# first, a few buffers at most, and routes the touched nets again.
+export ECO_HOLD_MARGIN      = 5
+export ECO_ROUTE_ITERATIONS = 64
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

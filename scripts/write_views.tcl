@@ -22,8 +22,11 @@ set ::clock_tree_built 1
 read_sdc $stripped
 
 # PARASITICS
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $views/uplink_converter_$corner.spef
+read_spef $views/uplink_converter_$corner.spef
+set_propagated_clock [all_clocks]
 
 # TIMING MODEL
 write_timing_model -library_name uplink_converter_$corner $views/uplink_converter_$corner.lib
