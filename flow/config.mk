@@ -66,9 +66,10 @@ export MAX_ROUTING_LAYER = M7
 
 # CLOCK TREE
 # The divider sits at the root and the SRAM clock pins join the register tree afterwards, so only
-# the register nets below the roots get a tree from the builder.
+# the register nets below the roots get a tree from the builder. The hooks buffer the trunks from
+# the pins, since -repair_clock_nets buffers them toward where the builder had moved the roots.
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_SL -root_buf BUFx12f_ASAP7_75t_SL
+export CTS_ARGS               = -sink_clustering_enable -buf_list BUFx12f_ASAP7_75t_SL -root_buf BUFx12f_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 20

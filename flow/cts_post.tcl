@@ -69,16 +69,52 @@ set ::gates [lmap inst [$block getInsts] {
   expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}
 }]
 
+# Repeaters from the driver toward the middle of the loads, one every
+# trunk_length, so that no clock wire runs unbuffered across the block.
+set ::trunk_length [expr {70 * $dbu}]
+proc repeat_wire {driver iterms} {
+  lassign [center [$driver getBBox]] driver_x driver_y
+  set load_x 0
+  set load_y 0
+  foreach iterm $iterms {
+    lassign [center [[$iterm getInst] getBBox]] x y
+    set load_x [expr {$load_x + double($x) / [llength $iterms]}]
+    set load_y [expr {$load_y + double($y) / [llength $iterms]}]
+  }
+  set distance [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]
+  set count [expr {max(0, int(ceil($distance / $::trunk_length)) - 1)}]
+  for {set k 1} {$k <= $count} {incr k} {
+    set fraction [expr {double($k) / ($count + 1)}]
+    insert_before $iterms BUFx12f_ASAP7_75t_SL \
+      [expr {$driver_x + ($load_x - $driver_x) * $fraction}] [expr {$driver_y + ($load_y - $driver_y) * $fraction}]
+  }
+  return $count
+}
+
 # ROOTS BACK AT THE PIN
 # The bypass muxes and the register root go back beside the core_clk pin,
-# where the divider is. A strong buffer after each mux drives the trunk to
-# the place that the tree builder chose for the mux.
+# where the divider is. A strong buffer after each mux and repeaters carry
+# each root to the top of its tree.
 foreach mux $::muxes {
   $mux setLocation {*}[dict get $::clock_root_places [$mux getName]]
-  insert_before [loads_of [[$mux findITerm Y] getNet]] BUFx12f_ASAP7_75t_SL {*}[dict get $::clock_root_places [$mux getName]]
+  set loads [loads_of [[$mux findITerm Y] getNet]]
+  set trunk [insert_before $loads BUFx12f_ASAP7_75t_SL {*}[dict get $::clock_root_places [$mux getName]]]
+  puts "Clock tree: [$mux getName] trunk with [repeat_wire $trunk $loads] repeaters"
 }
 set tree_root [$block findInst core_clk_tree_root]
 $tree_root setLocation {*}[dict get $::clock_root_places core_clk_tree_root]
+foreach iterm [loads_of [[$tree_root findITerm Y] getNet]] {
+  puts "Clock tree: core_clk_tree_root to [[$iterm getInst] getName] with [repeat_wire $tree_root [list $iterm]] repeaters"
+}
+
+# The asynchronous clocks get a buffer at their pins and repeaters alike.
+foreach name {cpri_clk pkt_clk} {
+  set bterm [$block findBTerm $name]
+  lassign [center [[lindex [$bterm getBPins] 0] getBBox]] pin_x pin_y
+  set loads [loads_of [$bterm getNet]]
+  set trunk [insert_before $loads BUFx12f_ASAP7_75t_SL $pin_x [[$block getCoreArea] yMin]]
+  puts "Clock tree: $name trunk with [repeat_wire $trunk $loads] repeaters"
+}
 
 # TREE BUFFERS
 # Buffers of each register tree, found from its root net through buffers
@@ -120,8 +156,14 @@ foreach clock {core_clk clk_h clk_q} {
 set_propagated_clock [all_clocks]
 update_arrivals
 set ::timing_pins {}
-foreach cell [concat [get_cells -filter "ref_name =~ fake*" *] [get_cells *u_clock_reset*u_clk_*_mux*u_macro] \
-    [get_cells clkbuf_*] [get_cells core_clk_*_root] [get_cells -quiet clock_balance_*]] {
+set clock_cells [concat [get_cells -filter "ref_name =~ fake*" *] [get_cells *u_clock_reset*u_clk_*_mux*u_macro] \
+  [get_cells core_clk_tree_root]]
+dict for {clock buffers} $tree_buffers {
+  foreach inst $buffers {
+    lappend clock_cells [get_cells [$inst getName]]
+  }
+}
+foreach cell $clock_cells {
   foreach pin [get_pins -of_objects $cell] {
     dict set ::timing_pins [sta::sta_to_db_pin $pin] $pin
   }
@@ -136,8 +178,11 @@ proc timing_pin {iterm} {
 # SRAM CLOCK PINS
 # A pin within reach of a leaf joins that leaf. A pin far from its leaves
 # takes a buffered branch from the tree buffer whose arrival, with the
-# branch, comes nearest the latest leaf.
-set stage_delay 24e-12
+# branch, comes nearest the latest leaf. A stage is a BUFx12f and 60 um of
+# M5, about 32 ps at SS. Each stage also costs 5 ps in the choice, because the
+# estimate is least certain on long branches and a late SRAM branch sets the
+# target for every domain.
+set stage_delay 32e-12
 set stage_length [expr {60 * $dbu}]
 set leaf_arrival {}
 foreach clock {core_clk clk_h clk_q} {
@@ -156,7 +201,8 @@ foreach record $::macro_clock_pins {
     set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
     set stages [expr {$distance < 25 * $dbu ? 0 : int(ceil(double($distance) / $stage_length))}]
     set estimate [expr {[late_arrival [timing_pin [$buffer findITerm Y]]] + $stages * $stage_delay}]
-    set error [expr {abs($estimate - [dict get $leaf_arrival $clock]) + ([dict exists $taken $buffer] ? 10e-12 : 0)}]
+    set error [expr {abs($estimate - [dict get $leaf_arrival $clock]) + $stages * 5e-12 + \
+      ([dict exists $taken $buffer] ? 10e-12 : 0)}]
     if {$best eq "" || $error < [lindex $best 0]} {
       set best [list $error $buffer $stages $buffer_x $buffer_y]
     }

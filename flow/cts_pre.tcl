@@ -42,6 +42,17 @@ proc add_clock_buffer {master_name name net_name loads x y} {
   return $inst
 }
 
+# SCAN ENABLE AND TEST MODE
+# repair_design passes over every net whose driver is held constant, and the
+# functional SDC holds scan_en and test_mode by case analysis, so placement
+# left scan_en (every scan flop and the capture macro enables) unbuffered.
+# The case analysis is lifted for the repair and comes back with the SDC.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+repair_design_helper
+read_sdc $::env(FUNC_SDC)
+
 # CLOCK WIRES
 # Clock nets are routed on M5, whose resistance is well below the platform's
 # clock estimate, so the tree is built and timed with M5 wires.
@@ -123,9 +134,9 @@ foreach inst [$block getInsts] {
 puts "Clock tree: [llength $::macro_clock_pins] SRAM clock pins taken off the clock nets"
 
 # CORE CLOCK ROOT
-# A strong buffer at the pin clocks the divider flops and the mux bypass
-# inputs, so that the divided trees start one buffer after the pin. A second
-# one drives the register tree.
+# The divider flops and the mux bypass inputs stay on the core_clk pin net,
+# so that the divided clocks start without a buffer ahead of the divider. A
+# strong buffer beside the pin drives the register tree.
 set port_net [[$block findBTerm core_clk] getNet]
 set pin_box [lindex [[lindex [[$block findBTerm core_clk] getBPins] 0] getBoxes] 0]
 set pin_x [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}]
@@ -143,21 +154,19 @@ set tree_pins [lmap iterm [$port_net getITerms] {
 }]
 
 set tree_root [add_clock_buffer BUFx12f_ASAP7_75t_SL core_clk_tree_root core_clk_tree $tree_pins [expr {$pin_x + 3}] $pin_y]
-set divider_root [add_clock_buffer BUFx12f_ASAP7_75t_SL core_clk_divider_root core_clk_divider $divider_pins \
-  [expr {$pin_x - 3}] $pin_y]
 global_connect
 
 # The tree builder moves the driver of each root net to the middle of its
 # sinks. These places are kept so that the roots go back beside the pin.
 set ::clock_root_places {}
-foreach inst [concat $muxes [list $tree_root $divider_root]] {
+foreach inst [concat $muxes [list $tree_root]] {
   dict set ::clock_root_places [$inst getName] [$inst getLocation]
 }
 
 # TREE ROOTS
 # Trees are built below the register root, behind each clock gate, below the
-# bypass muxes and on the asynchronous clocks. The core_clk pin net and the
-# divider net keep only their buffers.
+# bypass muxes and on the asynchronous clocks. The core_clk pin net keeps
+# only the root buffer, the divider flops and the bypass inputs.
 set roots [list core_clk_tree]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -172,7 +181,7 @@ foreach name {cpri_clk pkt_clk} {
 }
 
 set cts_args [expr {[info exists ::env(CTS_ARGS)] && $::env(CTS_ARGS) ne "" ? $::env(CTS_ARGS) :
-  "-sink_clustering_enable -repair_clock_nets"}]
+  "-sink_clustering_enable"}]
 set ::env(CTS_ARGS) [concat $cts_args [list -clk_nets [join $roots]]]
 puts "Clock tree: roots $roots"
 puts "Clock tree: clock_tree_synthesis $::env(CTS_ARGS)"
