@@ -98,6 +98,11 @@ check-scan:
 	CHECK_ODB=$(or $(ODB),$(RESULTS)/3_3_place_gp.odb) $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_scan.tcl \
 	  RUN_LOG_NAME_STEM=check_scan
 
+# Each own check once more on an input with a planted fault, which it must report.
+.PHONY: own-checks-faults
+own-checks-faults:
+	bash scripts/own_checks_faults.sh
+
 clean:
 	rm -rf $(BUILD)
 

@@ -1,0 +1,199 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+root=$PWD
+results=build/flow/results/asap7/uplink_converter/base
+place_odb=$(realpath -ms "${PLACE_ODB:-$results/3_place.odb}")
+place_sdc=$(realpath -ms "${PLACE_SDC:-${place_odb%.odb}.sdc}")
+chain_report=$(realpath -ms "${CHAIN_REPORT:-$(dirname "$place_odb" | sed 's|/results/|/reports/|')/scan_chains.rpt}")
+cts_odb=$(realpath -ms "${CTS_ODB:-$results/4_cts.odb}")
+out=$root/build/faults
+threads=2
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+rm -rf "$out"
+mkdir -p "$out"
+
+orfs=(make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$root/flow/config.mk"
+      FLOW_HOME="$FLOW_HOME" WORK_HOME="$out/orfs" NUM_CORES=$threads)
+
+failed=0
+
+# A fault is caught when the check exits non-zero and prints the failure
+# that the fault should cause. Any other failure means the check did not run
+# on the planted fault.
+expect() {
+  local check=$1 planted=$2 status=$3 log=$4 pattern=$5
+  if [ "$status" -ne 0 ] && grep -qE "$pattern" "$log"; then
+    echo "FAULT $check $planted: caught"
+  elif [ "$status" -eq 0 ]; then
+    echo "FAULT $check $planted: MISSED, see ${log#"$root"/}"
+    failed=$((failed + 1))
+  else
+    echo "FAULT $check $planted: MISSED, check did not run ($(grep -m 1 -E 'FAIL|ERROR|Error' "$log" || echo "exit status $status")), see ${log#"$root"/}"
+    failed=$((failed + 1))
+  fi
+}
+
+# The simulation scripts write under the tree they sit in, so each runs from
+# a copy of the scripts beside links to the sources. The scan shift build is
+# held to the thread count above.
+sandbox() {
+  local dir=$out/$1
+  mkdir -p "$dir/scripts"
+  for item in rtl tb models design.json; do
+    ln -s "$root/$item" "$dir/$item"
+  done
+  cp scripts/divider_phase.sh scripts/four_state.sh "$dir/scripts/"
+  sed "s/^threads=.*/threads=$threads/" scripts/scan_shift.sh >"$dir/scripts/scan_shift.sh"
+  chmod +x "$dir/scripts/"*.sh
+}
+
+# FOUR-STATE
+sandbox four_state
+"$out/four_state/scripts/four_state.sh" -DSKIP_CORE_RESET >"$out/four_state.log" 2>&1
+expect four_state "core_rst_n never asserted (SKIP_CORE_RESET)" $? "$out/four_state.log" "^FOUR-STATE FAIL"
+
+# DIVIDER PHASE
+# clk_q is taken from the true phase bit instead of its complement, so it
+# rises two core cycles early.
+sandbox divider_phase
+rm "$out/divider_phase/rtl"
+mkdir "$out/divider_phase/rtl"
+ln -s "$root"/rtl/*.sv "$out/divider_phase/rtl/"
+rm "$out/divider_phase/rtl/clock_reset.sv"
+sed 's/clk_q_divided = ~phase_next\[1\];/clk_q_divided = phase_next[1];/' rtl/clock_reset.sv \
+  >"$out/divider_phase/rtl/clock_reset.sv"
+if cmp -s rtl/clock_reset.sv "$out/divider_phase/rtl/clock_reset.sv"; then
+  echo "FAULT divider_phase clk_q divider phase inverted: not planted, the line was not found in rtl/clock_reset.sv"
+  failed=$((failed + 1))
+else
+  "$out/divider_phase/scripts/divider_phase.sh" >"$out/divider_phase.log" 2>&1
+  expect divider_phase "clk_q divider phase inverted in a copy of clock_reset" $? "$out/divider_phase.log" "^FAIL"
+fi
+
+# PLACED DATABASE FAULTS
+# One session writes the placed design as DEF for the floorplan fault, then
+# cuts the scan input of one flop that follows another in its chain, and
+# writes that database and its netlist.
+cat >"$out/place_faults.tcl" <<EOF
+read_db $place_odb
+write_def $out/place.def
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match SDF* [[\$inst getMaster] getName]]} {
+    continue
+  }
+  set input [\$inst findITerm SI]
+  set net [\$input getNet]
+  if {\$net ne "NULL" && [llength [lmap iterm [\$net getITerms] {
+        expr {[\$iterm isOutputSignal] && [string match SDF* [[[\$iterm getInst] getMaster] getName]] ? 1 : [continue]}
+      }]]} {
+    puts "cut: scan input of [\$inst getName] taken off [\$net getName]"
+    \$input disconnect
+    break
+  }
+}
+write_db $out/scan_cut.odb
+write_verilog $out/scan_cut.v
+EOF
+openroad -exit -no_init -no_splash -threads $threads "$out/place_faults.tcl" >"$out/place_faults.log" 2>&1
+place_status=$?
+
+# MACRO TURNED R180
+macro='u_capture_memory.g_macro\\\[1\\\].u_sram.u_macro'
+sed -E "/^ *- $macro /s/\) F?N ;\$/) S ;/" "$out/place.def" >"$out/macro_r180.def"
+CHECK_ODB=$out/macro_r180.def "${orfs[@]}" run RUN_SCRIPT="$root/scripts/check_floorplan.tcl" \
+  RUN_LOG_NAME_STEM=check_floorplan >"$out/check_floorplan.log" 2>&1
+expect check_floorplan "capture macro 1 turned R180 in the DEF" $? "$out/check_floorplan.log" \
+  "^FAIL: macro u_capture_memory.g_macro.*u_macro is turned R180"
+
+# EXCEPTION THAT MATCHES NOTHING
+# The CPRI sync input reaches only registers, so no path leads from it to a
+# packet output.
+cp "$place_sdc" "$out/unmatched_exception.sdc"
+echo "set_false_path -from [get_ports cpri_rx_sync] -to [get_ports pkt_out_valid]" >>"$out/unmatched_exception.sdc"
+CHECK_ODB=$place_odb CHECK_SDC=$out/unmatched_exception.sdc "${orfs[@]}" run \
+  RUN_SCRIPT="$root/scripts/check_place.tcl" RUN_LOG_NAME_STEM=check_place >"$out/check_place.log" 2>&1
+expect check_place "false path from cpri_rx_sync to pkt_out_valid" $? "$out/check_place.log" \
+  "^FAIL: set_false_path .*cpri_rx_sync.*pkt_out_valid.* matches no path"
+
+# CUT SCAN CHAIN
+if [ "$place_status" -ne 0 ] || [ ! -s "$out/scan_cut.odb" ] || ! grep -q "^cut:" "$out/place_faults.log"; then
+  echo "FAULT check_scan one chain link cut: not planted, see ${out#"$root"/}/place_faults.log"
+  echo "FAULT scan_shift one chain link cut: not planted, see ${out#"$root"/}/place_faults.log"
+  failed=$((failed + 2))
+else
+  CHECK_ODB=$out/scan_cut.odb "${orfs[@]}" run RUN_SCRIPT="$root/scripts/check_scan.tcl" \
+    RUN_LOG_NAME_STEM=check_scan >"$out/check_scan.log" 2>&1
+  expect check_scan "one chain link cut" $? "$out/check_scan.log" "^check_scan: FAIL"
+
+  sandbox scan_shift
+  "$out/scan_shift/scripts/scan_shift.sh" "$out/scan_cut.v" "$chain_report" >"$out/scan_shift.log" 2>&1
+  expect scan_shift "one chain link cut" $? "$out/scan_shift.log" "^SCAN SHIFT FAIL: 1 of 16 chains"
+fi
+
+# SLVT SHARE
+CHECK_ODB=$place_odb CHECK_SLVT_LIMIT_PCT=1 \
+  openroad -exit -no_init -no_splash -threads 1 scripts/vt_share.tcl >"$out/vt_share.log" 2>&1
+expect vt_share "SLVT limit 1%" $? "$out/vt_share.log" "^FAIL vt_share SLVT"
+
+# CLOCK TREE LIMITS
+# Every item must fail against limits of 0 ps.
+CHECK_ODB=$cts_odb CHECK_MODE=func CHECK_CORNER=slow CHECK_REPORT=$out/clock_tree_limits.rpt \
+  CHECK_CORE_CAP_PS=0 CHECK_DIVIDED_CAP_PS=0 CHECK_SKEW_PS=0 \
+  "${orfs[@]}" run RUN_SCRIPT="$root/scripts/clock_tree_report.tcl" RUN_LOG_NAME_STEM=clock_tree_limits \
+  >"$out/clock_tree_limits.log" 2>&1
+expect clock_tree "insertion and skew limits of 0 ps" $? "$out/clock_tree_limits.log" \
+  "^clock_tree func slow: FAIL, ([0-9]+) of \1 items missed"
+
+# CLOCK TREE SINK ON THE ROOT
+# One core_clk register below the buffers is moved onto the core_clk port
+# net, which takes the whole insertion delay out of its latency.
+cat >"$out/clock_tree_fault.tcl" <<EOF
+read_db $cts_odb
+set root [[[ord::get_db_block] findBTerm core_clk] getNet]
+set nets [list \$root]
+set moved ""
+while {[llength \$nets] && \$moved eq ""} {
+  set net [lindex \$nets 0]
+  set nets [lrange \$nets 1 end]
+  foreach iterm [\$net getITerms] {
+    set master [[[\$iterm getInst] getMaster] getName]
+    if {![\$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match BUF* \$master]} {
+      foreach output [[\$iterm getInst] getITerms] {
+        if {[\$output isOutputSignal] && [\$output getNet] ne "NULL"} {
+          lappend nets [\$output getNet]
+        }
+      }
+    } elseif {\$net ne \$root && [string match {*DF*} \$master] && [[\$iterm getMTerm] getName] eq "CLK" &&
+              ![string match u_clock_reset.* [[\$iterm getInst] getName]]} {
+      set moved [\$iterm getInst]
+      \$iterm disconnect
+      \$iterm connect \$root
+      puts "moved: [\$moved getName] from [\$net getName] to [\$root getName]"
+      break
+    }
+  }
+}
+write_db $out/clock_sink_on_root.odb
+EOF
+if ! openroad -exit -no_init -no_splash -threads 1 "$out/clock_tree_fault.tcl" >"$out/clock_tree_fault.log" 2>&1 ||
+   ! grep -q "^moved:" "$out/clock_tree_fault.log"; then
+  echo "FAULT clock_tree core_clk register moved onto the root net: not planted, see ${out#"$root"/}/clock_tree_fault.log"
+  failed=$((failed + 1))
+else
+  CHECK_ODB=$out/clock_sink_on_root.odb CHECK_MODE=func CHECK_CORNER=slow CHECK_REPORT=$out/clock_tree_root.rpt \
+    "${orfs[@]}" run RUN_SCRIPT="$root/scripts/clock_tree_report.tcl" RUN_LOG_NAME_STEM=clock_tree_root \
+    >"$out/clock_tree_root.log" 2>&1
+  expect clock_tree "core_clk register moved onto the root net" $? "$out/clock_tree_root.log" \
+    "^FAIL clock_tree func slow skew core_clk"
+fi
+
+if [ "$failed" -gt 0 ]; then
+  echo "own checks faults: $failed not caught"
+  exit 1
+fi
+echo "own checks faults: all caught"
