@@ -42,6 +42,10 @@ proc add_clock_buffer {master_name name net_name loads x y} {
   return $inst
 }
 
+# The stage's metrics report is taken before the post hook rebuilds the
+# roots, balances and repairs, and it takes ten minutes, so it is left out.
+set ::env(SKIP_REPORT_METRICS) 1
+
 # SCAN ENABLE AND TEST MODE
 # repair_design passes over every net whose driver is held constant, and the
 # functional SDC holds scan_en and test_mode by case analysis, so placement
@@ -101,6 +105,32 @@ foreach mux $muxes {
   swap_cell $mux 2
 }
 puts "Clock tree: divider flops [lmap inst $divider_flops {$inst getName}], [llength $divider_gates] gates and both muxes resized"
+
+# DIVIDER SCAN OUTPUTS
+# A divider flop's output also drives the next scan input of its chain, on
+# the net that carries the divided clock. Repair leaves that net alone, so the
+# scan input, clocked some 300 ps after the divider, stayed short of hold. Its
+# scan loads are moved behind a buffer of their own, which repair can delay.
+foreach flop $divider_flops {
+  set output [[$flop findITerm QN] getNet]
+  set loads [lmap iterm [$output getITerms] {
+    expr {[$iterm isInputSignal] && [$iterm getInst] ni $divider_gates ? $iterm : [continue]}
+  }]
+  if {![llength $loads]} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "[$output getName]_scan"]
+  $buffer setLocation {*}[$flop getLocation]
+  $buffer setPlacementStatus PLACED
+  set scan_net [odb::dbNet_create $block "[$output getName]_scan"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $scan_net
+  }
+  [$buffer findITerm A] connect $output
+  [$buffer findITerm Y] connect $scan_net
+  puts "Clock tree: [llength $loads] scan loads of [$flop getName] behind [$buffer getName]"
+}
 
 # SRAM CLOCK PINS
 # The tree builder gives macros a tree of their own, clocked well before the
