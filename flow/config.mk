@@ -75,6 +75,9 @@ export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 20
 
 # GLOBAL ROUTE
+# The repair after global routing made about five hold moves a minute against 1,867 failing endpoints, so hold is left to the tree
+# stage before it and the ECO stage after detailed routing.
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/supplies.tcl
 
 # DETAILED ROUTE
