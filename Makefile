@@ -71,9 +71,9 @@ flow:
 # corners, then the project's own checks on the same database.
 signoff: flow
 	status=0; \
-	signoff run signoff/uplink_converter.toml || status=1; \
-	SPEF_SLOW=build/signoff/uplink_converter/parasitics/slow.spef \
-	SPEF_FAST=build/signoff/uplink_converter/parasitics/fast.spef \
+	signoff run signoff/uplink_converter.toml -j $(NUM_CORES) --record || status=1; \
+	SPEF_SLOW=build/signoff/uplink_converter/parasitics/SS.spef \
+	SPEF_FAST=build/signoff/uplink_converter/parasitics/FF.spef \
 	  bash scripts/own_checks.sh || status=1; \
 	exit $$status
 

@@ -90,4 +90,7 @@ export ECO_HOLD_MARGIN      = 5
 export ECO_ROUTE_ITERATIONS = 64
 
 # FINISH
+# The stock metrics report takes about ten minutes a stage at this size, and
+# scripts/timing_report.tcl gives the figures, so no stage runs it.
+export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

@@ -29,13 +29,31 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 # Fillers come out so that repair buffers find room, and go back after.
+# Slew and capacitance come first, then setup, then hold, which keeps the
+# setup margin that the repairs before it left.
 remove_fillers
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
+repair_design -verbose
+repair_timing -setup -setup_margin 0 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5 -verbose
-repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer" -verbose
+
+# Cells that the repair left alone are locked while the new and resized ones
+# are legalized, so that only those move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+      [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # WIRES TO REDO
