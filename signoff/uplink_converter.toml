@@ -2,9 +2,13 @@ include = "signoff/uplink_converter.limits.toml"
 design = "design.json"
 patience = 4
 
+# The logic checks can be run on an earlier stage's database with -D stage=5_1_grt.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/asap7/uplink_converter/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/uplink_converter/base/6_final.odb"
+odb = "build/flow/results/asap7/uplink_converter/base/$stage.odb"
 gds = "build/flow/results/asap7/uplink_converter/base/6_final.gds"
 
 # MODES
@@ -79,3 +83,27 @@ driver = "BUFx2_ASAP7_75t_R"
 [[timing.port]]
 name = "scan_en"
 driver = "BUFx2_ASAP7_75t_R"
+
+# CROSSINGS
+# The three divided and core clocks are one family and are timed together, so only cpri_clk, pkt_clk and the reset
+# pins cross asynchronously.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cpri_ingress.aligned", "u_egress_fifo.u_fifo.read_binary[3]", "u_egress_fifo.u_fifo.read_gray", "u_egress_fifo.u_fifo.write_binary[3]", "u_egress_fifo.u_fifo.write_gray", "u_packet_input.u_fifo.read_binary[2]", "u_packet_input.u_fifo.read_gray", "u_packet_input.u_fifo.write_binary[2]", "u_packet_input.u_fifo.write_gray", "u_sample_fifo.u_fifo.read_binary[3]", "u_sample_fifo.u_fifo.read_gray", "u_sample_fifo.u_fifo.write_binary[3]", "u_sample_fifo.u_fifo.write_gray"]
+reason = "Gray-coded pointers of the three asynchronous FIFOs, whose top bit synthesis shares with the binary count, and the CPRI alignment flag, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cpri_rst_n", "pkt_rst_n"]
+modes = ["func"]
+reason = "reset pins, asserted asynchronously and released through the reset synchronizer of their domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clock_reset.cpri_up", "u_clock_reset.pkt_up", "u_clock_reset.q_up"]
+reason = "run levels of each side of the cpri_clk and pkt_clk FIFOs, which the other side takes through a two-flop synchronizer and uses as its flush"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_egress_fifo.u_fifo.storage", "u_packet_input.u_fifo.storage", "u_sample_fifo.u_fifo.storage"]
+reason = "FIFO words, read only at an address that the synchronized write pointer shows as written, and not written again until the synchronized read pointer has passed it"
