@@ -52,6 +52,25 @@ placement parasitics unless the record says otherwise. DRC counts are not given 
      - 
      - 
      - bench, coverage and mutants pass
+   * - flow-3
+     - be78cdd RTL; 13dc2bf placement, 1f41d8c tree, f59081f route
+     - detailed routing (first pass 32,700 violations); not finished
+     - -1.6 at placement; -199.7 at global route
+     - -1.9 at placement; -9,115 at global route
+     - -275.9 at global route (scan input behind the clk_q divider)
+     - none at global route
+     - not finished
+     - 110,075 logic cells at placement; 47,091 um2 with macros, 49%
+   * - checks-1
+     - 1bc1991
+     - own checks on planted faults
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 9 of 9 faults caught
 
 Records: ``flow-1_first_synthesis_and_placement.rst``, ``bench-1_yosys_read_simulation.rst``,
-``flow-2_placement_with_scan.rst``, ``bench-2_function_group.rst``.
+``flow-2_placement_with_scan.rst``, ``bench-2_function_group.rst``, ``flow-3_full_pass.rst``,
+``checks-1_own_check_faults.rst``.

@@ -9,15 +9,16 @@ ASAP7 at a 1.0 GHz core clock with on-block 500 MHz and 250 MHz divided clocks, 
 
 ![Placed block](doc/layout.png)
 
-The picture shows the placed block of run flow-2 (doc/layout.png, drawn by `scripts/layout_picture.sh` from its
+The picture shows the placed block of run flow-3 (doc/layout.png, drawn by `scripts/layout_picture.sh` from its
 3_place.odb): capture macros along the north and south edges, the two working sets in the band, the reference macros in the
 east part, standard cells in grey, pins in green and the kept M7 stripes in orange.
 
 ## Status
 
-The design is **not signed off**. The RTL passes its bench, coverage and mutants under `signoff`, and the flow runs through
-scan insertion and placement at the real clocks. The clock tree, routing, GDS and the full `signoff` run are not done yet,
-so the timing, layout and deck checks have no verdict. Open items are in `signoff/pending` and below.
+The design is **not signed off**. The RTL passes its bench, coverage and mutants under `signoff`. Run flow-3 takes the
+block through placement (core_clk within 0.2% of its period at SS), the clock tree and global routing with no overflow, and
+was in detailed routing when these figures were written; GDS, the final `signoff` run and the hand-off views have not been
+made yet. Open items are in `signoff/pending` and below.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -26,27 +27,44 @@ so the timing, layout and deck checks have no verdict. Open items are in `signof
 | Bench runs | all pass | 11 of 11 | bench-2 |
 | Coverage, lines and branches | at least 90% | 98.7% and 98.2% | bench-2 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | bench-2 |
-| Cells as placed | about 50,000, ceiling 100,000 | 109,985 logic cells and 21 macros (**missed**) | flow-2 |
-| Utilization at the start | 52% | 52% by the outline; 48.9% after detailed placement | flow-2 |
-| core_clk setup at placement, SS | within about 5% of the period | -110.4 ps worst, 159 endpoints (**missed**) | flow-2 |
-| Scan chains | 16, by clock domain | 16 chains, 401 to 1,043 flops, 14,797 in all | flow-2 |
-| SLVT share | at most 32% of instances | 6.5% | flow-2 |
+| Cells as placed | about 50,000, ceiling 100,000 | 110,075 logic cells and 21 macros (**missed**) | flow-3 |
+| Synthesized cells (signoff size) | at most 1.5 times 100,000 | 113,623; size passes | flow-3 |
+| Utilization at the start | 52% | 52% by the outline; 49% after detailed placement | flow-3 |
+| core_clk setup at placement, SS | within about 5% of the period | -1.6 ps worst, TNS -1.9 ps | flow-3, commit 13dc2bf |
+| clk_h, clk_q setup at placement, SS | within about 5% | +289.8 ps, +693.9 ps | flow-3 |
+| Scan chains | 16, by clock domain | 16 chains, 401 to 1,043 flops, 14,797 in all | flow-3 |
+| SLVT share | at most 32% of instances | 6.6% at placement | flow-3 |
 | Kept M7 tracks | a third | 1,830 of 5,463 (33.5%) | flow-1 |
-| Setup and hold, both modes, SS and FF, extracted | met | not run | |
-| Insertion delay, skew per crossing | 350 / 420 ps, 80 ps | not run on the project's tree | |
+| Insertion delay | 350 ps core_clk, 420 ps divided | 462 / 463 / 455 ps (**missed**) | flow-3 tree, placement parasitics |
+| Skew within a domain | 80 ps | core_clk 126.8 ps (**missed**), clk_h 59.7, clk_q 70.6 | flow-3 tree |
+| Global route overflow | none | none, 20% of the M2 to M7 resources used | flow-3 |
+| Setup and hold after global route, func | met | SS setup -199.7 ps, hold -275.9 ps; FF hold -196.8 ps (**missed**) | flow-3 |
+| Crossings, structure, size, netlist equal to synthesis | pass | pass (signoff on the netlist after global route) | flow-3 |
+| Netlist equal to the RTL (signoff rtl) | pass | 268 of 14,859 registers differ (**open**) | flow-3 |
+| Setup and hold, both modes, SS and FF, extracted | met | not run: not routed yet | |
 | Static IR drop | 3% per rail | not run | |
 | DRC, LVS | no error beyond a stock block's | not run | |
+| Own checks on planted faults | each caught | 9 of 9 | checks-1 |
 
 What is open:
 
-* core_clk misses setup at placement by up to 110 ps (clk_h and clk_q meet). The worst paths are adders that the flow's
-  synthesis left as 18-stage ripple chains in the correction unit and the transform engine (runs/flow-2_placement_with_scan.rst).
+* Detailed routing of flow-3 ran over this session: the first pass ended with 32,700 violations after 57 minutes on eight
+  threads. The ECO stage, the final stage, GDS, `make views` and the full `signoff` run have not run on a routed database.
+  `make signoff` has never run from a clean checkout.
+* The clock trees are 35 to 110 ps over their insertion caps and core_clk skew is 127 ps. The SRAM clock branches set the
+  latest arrival and every domain is padded to it (runs/flow-3_full_pass.rst).
+* Hold: the scan input behind the clk_q divider flop misses by 273 ps at SS, because that flop is clocked at the pin and its
+  output net carries the divided clock, which repair leaves alone. A commit after flow-3 moves those scan loads behind their
+  own buffer (-116 ps left on a trial). At global route, setup also misses by 200 ps, on slews that the skipped incremental
+  repair would have mended; the ECO stage now starts with that repair.
+* signoff's rtl check finds 268 registers of the synthesized netlist whose next state differs from the RTL (the
+  ``partial_ic`` products of the transform engine among them) and 186 netlist registers without an RTL partner. Whether this
+  is register matching across an unpacked array or a synthesis fault is not known yet; the gate-level bench decides it.
 * The block is about 2.2 times the planned 50,000 cells. The estimator, the correction unit and the transform engine are each
   larger than the plan assumed, and no reduction has been tried yet.
-* The clock tree is not built to the plan yet. A trial tree from the stock flow put the divider at a core_clk leaf and gave
-  crossing skews of 740 to 840 ps, so the divided domains must be rebuilt from the divider at the root.
-* Routing, GDS, the hand-off views (`make views`) and `make signoff` have not been run.
-* CI takes about an hour (synthesis, 35 minutes of floorplan and placement, 10 minutes of mutants), over the 20 minutes aimed at.
+* Flat synthesis maps some wide adders as ripple chains; a setup repair after detailed placement mends them
+  (runs/flow-3_full_pass.rst).
+* CI takes about 70 minutes on six cores, over the 20 minutes aimed at.
 * Three mutants survive that no test at the ports can see (runs/bench-2_function_group.rst).
 * The scan chains are split by clock domain, so the one pkt_clk chain is shorter than the rest.
 
@@ -76,8 +94,13 @@ is missing.
   `signoff run signoff/uplink_converter.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with
   the placement and floorplan checks, and `signoff run --early` on the placed database. It ends with a line
   `ci: N passed, M failed`.
-* `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` run one stage each from the database of
-  the stage before, under `build/flow`.
+* `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` run one stage each from the
+  database of the stage before, under `build/flow`. `make flow` runs every stage whose inputs changed, by content
+  (`scripts/stages.py`), through GDS.
+* `make signoff` runs `make flow`, then `signoff run signoff/uplink_converter.toml --record` (every check, both modes, SS and
+  FF with extracted parasitics) and `scripts/own_checks.sh`. It takes hours and is not part of CI.
+* `make own-checks-faults` runs each own check on an input with a planted fault, which it must report.
+* `make views` writes the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) from the final database.
 * `python3 model/make_cases.py` regenerates `tests/cases/`.
 * `scripts/own_checks.sh` runs the project's own checks on the final database: clock-tree insertion and skew per crossing,
   SLVT share, floorplan, divider phase, four-state and scan-shift simulations.
