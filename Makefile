@@ -42,7 +42,8 @@ eco: $(RESULTS)/5_3_fillcell.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_after \
 	  ECO_EXTRACT_ODB=5_route.odb ECO_EXTRACT_SPEF=5_4_eco_after.spef
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_report.tcl RUN_LOG_NAME_STEM=5_4_eco_report
+	CHECK_ODB=5_route.odb CHECK_SDC=5_route.sdc CHECK_SPEF=$(RESULTS)/5_4_eco_after.spef \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/timing_report.tcl RUN_LOG_NAME_STEM=5_4_eco_report
 
 final: $(RESULTS)/5_route.odb
 	$(ORFS) do-final

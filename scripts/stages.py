@@ -21,7 +21,7 @@ STAGES = [
                "flow/place_repair.tcl", "constraints/scan_ports.sdc"], ["PLACEMENT"], "3_place.odb"),
     ("cts", ["flow/cts_*.tcl", "flow/post_cts.tcl"], ["CLOCK TREE"], "4_cts.odb"),
     ("route", [], ["GLOBAL ROUTE", "DETAILED ROUTE"], "5_3_fillcell.odb"),
-    ("eco", ["flow/eco.tcl"], ["ECO"], "5_route.odb"),
+    ("eco", ["flow/eco.tcl", "flow/eco_extract.tcl"], ["ECO"], "5_route.odb"),
     ("final", ["flow/layer_rc.tcl"], ["FINISH"], "6_final.gds"),
 ]
 
