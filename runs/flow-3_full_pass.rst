@@ -23,8 +23,8 @@ without that, a cpri_clk chain's scan_out was the worst path at -713 ps. The rep
    [INFO RSZ-0040] Inserted 90 buffers.
    [INFO RSZ-0051] Resized 162 instances: 4 up, 0 up match, 0 down, 158 VT
 
-It took 141 s of the 10-minute detailed-placement step. ``scripts/timing_report.tcl`` on 3_place.odb (ideal clocks,
-placement parasitics, func SDC)::
+It took 141 s of the 6-minute detailed-placement step; global placement took 22 minutes.
+``scripts/timing_report.tcl`` on 3_place.odb (ideal clocks, placement parasitics, func SDC)::
 
    timing_report slow: setup WNS -1.6 ps, TNS -1.9 ps; hold WNS 18.4 ps
    u_phase_correction.i_low[24]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  942.08  943.70   -1.62 (VIOLATED)
@@ -61,7 +61,7 @@ then padded up to it. Setup repair closed 96 endpoints with 24 buffers and 57 Vt
 margin found 14,668 failing endpoints, nearly all scan inputs, stopped after 5,989 buffers (RSZ-0064) and left
 -272.8 ps at ``u_phase_correction.octant_sine[8]/SI``. That scan input hangs on the output of the clk_q divider flop, which
 is clocked at the pin (about 15 ps) on a net that carries the divided clock, so repair does not touch it; its flop is
-clocked at about 385 ps. The stage took 26 minutes on eight threads.
+clocked at about 385 ps. The stage took 43 minutes on eight threads, 26 of them in the post-tree hook and repair.
 
 ``scripts/timing_report.tcl`` on 4_cts.odb (propagated clocks, placement parasitics, the platform's clock wire estimate)::
 
@@ -96,7 +96,7 @@ f59081f turns the incremental repair off, and the route was run again::
    [INFO GRT-0018] Total wirelength: 1459828 um
    [INFO ANT-0002] Found 0 net violations.
 
-Pin access took 10 minutes and routing 12. ``scripts/timing_report.tcl`` on 5_1_grt.odb (global-route parasitics)::
+Pin access took 10 minutes and routing 12, the whole step 32 minutes. ``scripts/timing_report.tcl`` on 5_1_grt.odb (global-route parasitics)::
 
    timing_report slow: setup WNS -199.7 ps, TNS -9114.7 ps; hold WNS -275.9 ps
    timing_report fast: setup WNS 258.1 ps, TNS 0.0 ps; hold WNS -196.8 ps
