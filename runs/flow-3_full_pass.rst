@@ -135,8 +135,14 @@ final one; routing changes no cell)::
 
 ``partial_ic`` is an unpacked array of eight 19-bit registers written from a generate loop, and the netlist holds bits
 ``partial_ic[0][19]`` and up, which the RTL does not have. So at least part of the finding is how the array's bits were named
-or packed by synthesis. Whether the netlist also computes something else is open: the gate-level bench
-(``--only gatesim``) decides it and was started on the same netlist.
+or packed by synthesis. Whether the netlist also computes something else was put to the gate-level bench,
+``signoff run ... --only gatesim -D stage=5_1_grt``, on the synthesized netlist and on the netlist of 5_1_grt.odb::
+
+   PASS  gatesim      22 of 22 items passed, 2298 s
+
+Every run passes from three random starts and from all ones on both, the workload run with
+``FIGURE transform_cycles 41763`` and ``FIGURE latency_ns 44444`` and every U-plane byte checked against the model. That
+points to register naming rather than a synthesis fault, but the rtl check stays failed until the names pair.
 
 With the ``[[crossing]]`` entries of commit 4efccff (FIFO Gray pointers and the alignment flag as synchronizers, the reset
 pins and the FIFO run levels as resets, the FIFO words as qualified data)::

@@ -41,6 +41,7 @@ made yet. Open items are in `signoff/pending` and below.
 | Setup and hold after global route, func | met | SS setup -199.7 ps, hold -275.9 ps; FF hold -196.8 ps (**missed**) | flow-3 |
 | Crossings, structure, size, netlist equal to synthesis | pass | pass (signoff on the netlist after global route) | flow-3 |
 | Netlist equal to the RTL (signoff rtl) | pass | 268 of 14,859 registers differ (**open**) | flow-3 |
+| Bench on the synthesized and placed-and-routed netlist (signoff gatesim) | pass | 22 of 22 runs pass | flow-3, netlist after global route |
 | Setup and hold, both modes, SS and FF, extracted | met | not run: not routed yet | |
 | Static IR drop | 3% per rail | not run | |
 | DRC, LVS | no error beyond a stock block's | not run | |
@@ -58,8 +59,10 @@ What is open:
   own buffer (-116 ps left on a trial). At global route, setup also misses by 200 ps, on slews that the skipped incremental
   repair would have mended; the ECO stage now starts with that repair.
 * signoff's rtl check finds 268 registers of the synthesized netlist whose next state differs from the RTL (the
-  ``partial_ic`` products of the transform engine among them) and 186 netlist registers without an RTL partner. Whether this
-  is register matching across an unpacked array or a synthesis fault is not known yet; the gate-level bench decides it.
+  ``partial_ic`` products of the transform engine among them) and 186 netlist registers without an RTL partner. Synthesis
+  named that unpacked array's bits ``partial_ic[0][0..75]`` and ``[1][0..74]``, so the registers do not pair by name. The
+  gate-level bench passes all 11 runs from four starts on both netlists, which points to naming, but the check stays open
+  until the names pair.
 * The block is about 2.2 times the planned 50,000 cells. The estimator, the correction unit and the transform engine are each
   larger than the plan assumed, and no reduction has been tried yet.
 * Flat synthesis maps some wide adders as ripple chains; a setup repair after detailed placement mends them
