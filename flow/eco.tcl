@@ -28,10 +28,13 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Fillers come out so that repair buffers find room, and go back after.
+# Fillers come out so that repair buffers find room, and go back after. The
+# global router starts its incremental mode before the first edit, so that it
+# follows every net that the repair adds or changes.
 # Slew and capacitance come first, then setup, then hold, which keeps the
 # setup margin that the repairs before it left.
 remove_fillers
+global_route -start_incremental
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -77,7 +80,6 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: [dict size $touched] nets to route again"
 
-global_route -start_incremental
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
