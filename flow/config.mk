@@ -81,7 +81,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/supplies.tcl
 
 # DETAILED ROUTE
-export DETAILED_ROUTE_END_ITERATION = 64
+# The first pass of run flow-3 took 57 minutes on eight threads and left 32,700 violations. The stage stops after 30
+# passes, so that one that does not converge ends in bounded time; the router pass of the ECO stage takes up what is left.
+export DETAILED_ROUTE_END_ITERATION = 30
 
 # ECO
 # The ECO stage repairs what the routed database still misses, with hold
