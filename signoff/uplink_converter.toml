@@ -40,6 +40,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL holds the scan outputs low until then"
 
+# NAMES THAT SYNTHESIS CHANGES
+# Synthesis keeps the unpacked arrays of digit products in the transform engine
+# and the correction unit as memory words and names their bits as words
+# (partial_ic[0][0..75] and [1][0..74], i_cosine[0][18..] and so on), so these
+# registers pair with no RTL register by name. What they feed is judged by the
+# random runs.
+[[retimed]]
+registers = ["u_fft_engine.partial_*", "u_fft_engine.product_*", "u_phase_correction.i_cosine*",
+             "u_phase_correction.q_sine*", "u_phase_correction.i_sine*", "u_phase_correction.q_cosine*",
+             "u_phase_correction.partial_i*", "u_phase_correction.partial_q*"]
+reason = "synthesis maps these unpacked arrays of digit products as memory words and renames their bits"
+
+# Every entry of the octant table has a cosine of at least 0.707 of 32,767, so
+# bit 14 of octant_cosine is always 1 and synthesis removes the register.
+[[retimed]]
+registers = ["u_phase_correction.octant_cosine[14]"]
+reason = "constant 1 by the table's contents, so synthesis removes it"
 
 # PORTS THE LOCKED LIMITS LEAVE OPEN
 # Scan ports in functional mode carry no data. Their budget is 30% of the chain clock's period, so the paths stay timed.
