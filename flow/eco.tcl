@@ -1,5 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design 5_3_fillcell.odb 5_1_grt.sdc
 
 # CONSTRAINTS AND PARASITICS
 # The SDC is read again with the tree built, so port budgets follow the tree.
