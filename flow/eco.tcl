@@ -88,6 +88,20 @@ dict for {name net} $touched {
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
+# With the other wires kept, the router stopped in its second pass on a pin of
+# a net that the repair had not touched ([ERROR DRT-1231] Pin
+# u_fft_engine.low_i[3]/D does not have access point, run flow-4). So every
+# signal wire is taken out and the whole block is routed again along the
+# global routes, which stay as they were for the untouched nets.
+set destroyed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "ECO: wires of $destroyed signal nets taken out"
+
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
   -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
 filler_placement $::env(FILL_CELLS)
