@@ -46,7 +46,7 @@ eco: $(RESULTS)/5_3_fillcell.odb
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/timing_report.tcl RUN_LOG_NAME_STEM=5_4_eco_report
 
 final: $(RESULTS)/5_route.odb
-	$(ORFS) do-final
+	$(ORFS) do-final do-gds
 
 $(RESULTS)/1_synth.odb:
 	$(MAKE) synth

@@ -13,7 +13,7 @@ import time
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 STAGES = [
-    ("synth", ["Makefile", "design.json", "constraints/func.sdc"], ["SYNTHESIS", "MACROS", "CORNERS"],
+    ("synth", ["design.json", "constraints/func.sdc"], ["SYNTHESIS", "MACROS", "CORNERS"],
      "1_synth.odb"),
     ("floorplan", ["flow/outline.tcl", "flow/macros.tcl", "flow/pins.tcl", "flow/pdn.tcl", "flow/scan_swap.tcl"],
      ["FLOORPLAN", "ROUTING"], "2_floorplan.odb"),
@@ -53,12 +53,28 @@ def synth_sources():
     return [os.path.join(ROOT, name) for name in design["files"]]
 
 
-# A stage's key covers the key of the stage before, its input files and its
-# section of flow/config.mk. File dates play no part, so a fresh checkout of
-# the same files reuses a kept build folder.
+# The Makefile's settings (the lines before its STAGES heading) and the recipe
+# of each stage's own target.
+def makefile_parts(name):
+    text = open(os.path.join(ROOT, "Makefile")).read()
+    header = text.split("\n# STAGES\n")[0]
+    match = re.search(rf"^{name}:.*\n(?:\t.*\n)*", text, re.M)
+    if not match:
+        sys.exit(f"stages: the Makefile has no target {name}")
+    return header, match.group(0)
+
+
+# A stage's key covers the key of the stage before, its input files, its
+# section of flow/config.mk and its recipe in the Makefile (with the Makefile's
+# settings for synthesis). File dates play no part, so a fresh checkout of the
+# same files reuses a kept build folder.
 def stage_key(previous, stage, sections):
     name, patterns, section_names, _ = stage
     digest = hashlib.sha256(previous.encode())
+    header, recipe = makefile_parts(name)
+    if name == "synth":
+        digest.update(header.encode())
+    digest.update(recipe.encode())
     files = input_files(patterns) + (synth_sources() if name == "synth" else [])
     for path in files:
         digest.update(os.path.relpath(path, ROOT).encode())
