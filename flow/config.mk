@@ -95,4 +95,4 @@ export ECO_ROUTE_ITERATIONS = 64
 # The stock metrics report takes about ten minutes a stage at this size, and
 # scripts/timing_report.tcl gives the figures, so no stage runs it.
 export SKIP_REPORT_METRICS = 1
-export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl
