@@ -70,7 +70,16 @@ placement parasitics unless the record says otherwise. DRC counts are not given 
      - 
      - 
      - 9 of 9 faults caught
+   * - flow-4
+     - be78cdd RTL; 0af4067 to detailed route, 29b3f9d ECO, fcbaa6a final
+     - GDS and every signoff check, both modes, SS, TT and FF (extracted)
+     - -1.7 (func SS, after the ECO; -289.0 before it)
+     - -4.1 after the ECO
+     - -53.7 (func and shift FF, SRAM data pins); SS +14.3
+     - none at global route
+     - 0 after detailed route and after the ECO route; signoff drc and lvs pass
+     - 120,633 logic cells and 21 macros; 16,281 um2 of cells, 50.2% of the 96,299 um2 core
 
 Records: ``flow-1_first_synthesis_and_placement.rst``, ``bench-1_yosys_read_simulation.rst``,
-``flow-2_placement_with_scan.rst``, ``bench-2_function_group.rst``, ``flow-3_full_pass.rst``,
+``flow-2_placement_with_scan.rst``, ``bench-2_function_group.rst``, ``flow-3_full_pass.rst``, ``flow-4_routed_to_gds.rst``,
 ``checks-1_own_check_faults.rst``.

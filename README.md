@@ -7,69 +7,73 @@ drift: a phase ramp across the bins for the fractional part, a one-sample window
 on the reference-signal symbols by a least-squares slope and tracked by a second-order loop. The block is hardened flat in
 ASAP7 at a 1.0 GHz core clock with on-block 500 MHz and 250 MHz divided clocks, with 21 SRAM macros.
 
-![Placed block](doc/layout.png)
+![Routed block](doc/layout_routed.png)
 
-The picture shows the placed block of run flow-3 (doc/layout.png, drawn by `scripts/layout_picture.sh` from its
-3_place.odb): capture macros along the north and south edges, the two working sets in the band, the reference macros in the
-east part, standard cells in grey, pins in green and the kept M7 stripes in orange.
+The picture shows the routed block of run flow-4 (doc/layout_routed.png, the routing picture of the flow's final report,
+reduced by `scripts/routed_picture.sh`): the SRAM macros in pale green, M2 to M7 wiring over them, the CPRI pins on the west
+edge, the packet pins on the east edge and the clock, reset and scan pins on the south edge. doc/layout.png is the placed
+block of run flow-3 (`scripts/layout_picture.sh` on its 3_place.odb).
 
 ## Status
 
-The design is **not signed off**. The RTL passes its bench, coverage and mutants under `signoff`. Run flow-3 takes the
-block through placement (core_clk within 0.2% of its period at SS), the clock tree and global routing with no overflow, and
-was in detailed routing when these figures were written; GDS, the final `signoff` run and the hand-off views have not been
-made yet. Open items are in `signoff/pending` and below.
+The design is **not signed off**. Run flow-4 (RTL of commit be78cdd, flow of commits 0af4067 to detailed routing, 29b3f9d for the ECO and fcbaa6a for the final stage) built every stage from an
+empty build folder to GDS, and `make signoff` ran every check of `signoff` in both modes at SS, TT and FF on it. Its verdict
+was SIGNOFF FAIL: 24 checks passed, and ir, slack, clocks and electrical failed. Those items now stand in `signoff/pending`,
+and a second `signoff run` with that list was under way when this was written. The project's own clock-tree check fails too (insertion and skew, below). Figures are from run flow-4
+unless the table says otherwise; the run's record is runs/flow-4_routed_to_gds.rst.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Eight transforms per symbol | at most 42,000 core cycles | 41,763 (FIGURE transform_cycles) | bench-2, commit be78cdd |
-| Latency, last CPRI sample to last U-plane beat | at most 60 us | 44.44 us (FIGURE latency_ns) | bench-2, commit be78cdd |
-| Bench runs | all pass | 11 of 11 | bench-2 |
-| Coverage, lines and branches | at least 90% | 98.7% and 98.2% | bench-2 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | bench-2 |
-| Cells as placed | about 50,000, ceiling 100,000 | 110,075 logic cells and 21 macros (**missed**) | flow-3 |
-| Synthesized cells (signoff size) | at most 1.5 times 100,000 | 113,623; size passes | flow-3 |
-| Utilization at the start | 52% | 52% by the outline; 49% after detailed placement | flow-3 |
-| core_clk setup at placement, SS | within about 5% of the period | -1.6 ps worst, TNS -1.9 ps | flow-3, commit 13dc2bf |
-| clk_h, clk_q setup at placement, SS | within about 5% | +289.8 ps, +693.9 ps | flow-3 |
-| Scan chains | 16, by clock domain | 16 chains, 401 to 1,043 flops, 14,797 in all | flow-3 |
-| SLVT share | at most 32% of instances | 6.6% at placement | flow-3 |
-| Kept M7 tracks | a third | 1,830 of 5,463 (33.5%) | flow-1 |
-| Insertion delay | 350 ps core_clk, 420 ps divided | 462 / 463 / 455 ps (**missed**) | flow-3 tree, placement parasitics |
-| Skew within a domain | 80 ps | core_clk 126.8 ps (**missed**), clk_h 59.7, clk_q 70.6 | flow-3 tree |
-| Global route overflow | none | none, 20% of the M2 to M7 resources used | flow-3 |
-| Setup and hold after global route, func | met | SS setup -199.7 ps, hold -275.9 ps; FF hold -196.8 ps (**missed**) | flow-3 |
-| Crossings, structure, size, netlist equal to synthesis | pass | pass (signoff on the netlist after global route) | flow-3 |
-| Netlist equal to the RTL (signoff rtl) | pass | 268 of 14,859 registers differ (**open**) | flow-3 |
-| Bench on the synthesized and placed-and-routed netlist (signoff gatesim) | pass | 22 of 22 runs pass | flow-3, netlist after global route |
-| Setup and hold, both modes, SS and FF, extracted | met | not run: not routed yet | |
-| Static IR drop | 3% per rail | not run | |
-| DRC, LVS | no error beyond a stock block's | not run | |
+| Eight transforms per symbol | at most 42,000 core cycles | 41,763 (FIGURE transform_cycles) | flow-4 signoff bench, commit be78cdd RTL |
+| Latency, last CPRI sample to last U-plane beat | at most 60 us | 44.44 us (FIGURE latency_ns) | flow-4 signoff bench |
+| Bench runs | all pass | 16 of 16 items | flow-4 signoff bench |
+| Coverage, lines and branches | at least 90% | 98.7% and 98.2% | bench-2; signoff coverage passes in flow-4 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 (three survivors, below) | bench-2; signoff mutants passes in flow-4 |
+| Cells as placed | about 50,000, ceiling 100,000 | 110,075 logic cells at placement, 120,633 in the final database, 21 macros (**missed**) | flow-4 |
+| Synthesized cells (signoff size) | at most 1.5 times 100,000 | 113,602; size passes | flow-4 |
+| Die and core | outline from 52% at the start, 1.25:1 | die 349.65 x 279.72 um (97,804 um2), core 346.95 x 277.56 um (96,299 um2) | flow-4 |
+| Utilization, final | | 50.2% (16,281 um2 of cells, 465 of taps, 31,614 of macros over the core) | flow-4 |
+| core_clk setup at placement, SS | within about 5% of the period | -1.6 ps worst, TNS -1.9 ps | flow-4 (equal to flow-3) |
+| Setup, routed and extracted, both modes | met at SS, TT, FF | func SS -1.7 ps, 3 endpoints, 4.1 ps in all (**missed**); every other mode and corner met | flow-4 signoff slack |
+| Hold, routed and extracted, both modes | met at SS, TT, FF | FF -53.7 ps in func and shift, 25 endpoints at working-memory SRAM data pins (**missed**); SS and TT met | flow-4 signoff slack |
+| Slew | 320 ps data, 60 ps clock pins | 110 data pins over at SS (worst 420 ps), 2 clock pins at TT 113 ps (**missed**) | flow-4 signoff electrical, clocks |
+| Insertion delay at SS | 350 ps core_clk, 420 ps divided | 479.9 / 449.5 / 461.9 ps (**missed**) | flow-4 own checks, signoff SPEF |
+| Skew within a domain | 80 ps | core_clk 172.0 ps, clk_q 83.4 (**missed**); clk_h 63.1, cpri_clk 61.0, pkt_clk 30.8 | flow-4 own checks, SS |
+| Skew on core_clk to divided-clock crossings | 80 ps | 137 to 162 ps (**missed**); clk_h to clk_q 65.5, clk_q to clk_h 46.7 | flow-4 own checks, SS |
+| Scan chains | 16, by clock domain | 16 chains, 401 to 1,043 flops, 14,797 in all | flow-3, same netlist in flow-4 |
+| SLVT share | at most 32% of instances | 7.3% (8,853 of 120,633) | flow-4 own checks |
+| Global route overflow | none | none, 19.8% of the M2 to M7 resources used | flow-4 |
+| Detailed route | no violation | 0 after five passes, 1,200,472 um of wire; 0 after the ECO's route | flow-4 |
+| Router check, opens and shorts (signoff routing) | none | pass, 1,192,142 um of wire | flow-4 |
+| DRC (flow's KLayout deck), LVS | no error beyond a stock block's | both pass (drc on 203 of 1,015 windows) | flow-4 signoff drc, lvs |
+| Static IR drop | 3% per rail | VDD 3.60%, VSS 3.74% at a working-memory macro (**missed**) | flow-4 signoff ir |
+| Power, func workload at TT | | 147.3 mW | flow-4 signoff power |
+| Crossings, structure, size, netlist equal to synthesis, netlist equal to RTL | pass | all pass | flow-4 signoff |
+| Gate-level bench on the final netlist | pass | 22 of 22 | flow-4 signoff gatesim |
 | Own checks on planted faults | each caught | 9 of 9 | checks-1 |
 
 What is open:
 
-* Detailed routing of flow-3 ran over this session: the first pass ended with 32,700 violations after 57 minutes on eight
-  threads. The ECO stage, the final stage, GDS, `make views` and the full `signoff` run have not run on a routed database.
-  `make signoff` has never run from a clean checkout.
-* The clock trees are 35 to 110 ps over their insertion caps and core_clk skew is 127 ps. The SRAM clock branches set the
-  latest arrival and every domain is padded to it (runs/flow-3_full_pass.rst).
-* Hold: the scan input behind the clk_q divider flop misses by 273 ps at SS, because that flop is clocked at the pin and its
-  output net carries the divided clock, which repair leaves alone. A commit after flow-3 moves those scan loads behind their
-  own buffer (-116 ps left on a trial). At global route, setup also misses by 200 ps, on slews that the skipped incremental
-  repair would have mended; the ECO stage now starts with that repair.
-* signoff's rtl check finds 268 registers of the synthesized netlist whose next state differs from the RTL (the
-  ``partial_ic`` products of the transform engine among them) and 186 netlist registers without an RTL partner. Synthesis
-  named that unpacked array's bits ``partial_ic[0][0..75]`` and ``[1][0..74]``, so the registers do not pair by name. The
-  gate-level bench passes all 11 runs from four starts on both netlists, which points to naming, but the check stays open
-  until the names pair.
-* The block is about 2.2 times the planned 50,000 cells. The estimator, the correction unit and the transform engine are each
-  larger than the plan assumed, and no reduction has been tried yet.
+* Timing after the one ECO round: setup at SS misses by 1.7 ps on three endpoints, and hold at FF by 53.7 ps on 25 SRAM data
+  inputs of the working memory. The ECO repaired hold with both corners in one session, and the macros' timing views are
+  typical only. A second ECO round has not run (runs/flow-4_routed_to_gds.rst).
+* Slew: 110 data pins over 320 ps at SS after the ECO, whose slew repair estimated the nets it built with wire-load models.
+* The clock trees are 30 to 130 ps over their insertion caps and core_clk skew is 172 ps. The SRAM clock branches set the
+  latest arrival and every domain is padded to it. The two divider flops sit at the core_clk root, as the plan puts them,
+  so signoff's clocks check finds core_clk driving them with no tree between and their clock 331 ps ahead of the other
+  core_clk port registers at SS.
+* Static IR drop is 3.6 to 3.7% at the working-memory macros against 3%; the grid over the macro band has not been made
+  stronger.
+* The block is about 2.4 times the planned 50,000 cells in the final database. The estimator, the correction unit and the
+  transform engine are each larger than the plan assumed, and no reduction has been tried yet.
 * Flat synthesis maps some wide adders as ripple chains; a setup repair after detailed placement mends them
   (runs/flow-3_full_pass.rst).
-* CI takes about 70 minutes on six cores, over the 20 minutes aimed at.
 * Three mutants survive that no test at the ports can see (runs/bench-2_function_group.rst).
+* rtl/cordic_serial.sv and rtl/cordic_vector.sv each hold the arctangent table; it is not yet shared.
 * The scan chains are split by clock domain, so the one pkt_clk chain is shorter than the rest.
+* The hand-off views (`make views`) have not been written from the final database of flow-4.
+* CI took 28 minutes on a clean clone of commit c0c3b84 with an empty HOME and three cores (`CI_CORES=3`), over the 20
+  minutes aimed at.
 
 ## Layout of the repository
 
@@ -91,7 +95,7 @@ What is open:
 
 The project needs the installed `signoff` command, OpenROAD with OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with read_slang,
 Verilator, Icarus Verilog, KLayout and Python 3 with NumPy. `scripts/install_deps.sh` installs the packages and stops if a tool
-is missing.
+is missing. `scripts/routed_picture.sh`, which is not part of CI, also needs ImageMagick's `convert`.
 
 * `make ci` is the test command that CI runs (`.ci/run`): the model's checks, the divider-phase and four-state simulations,
   `signoff run signoff/uplink_converter.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with
@@ -100,8 +104,9 @@ is missing.
 * `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` run one stage each from the
   database of the stage before, under `build/flow`. `make flow` runs every stage whose inputs changed, by content
   (`scripts/stages.py`), through GDS.
-* `make signoff` runs `make flow`, then `signoff run signoff/uplink_converter.toml --record` (every check, both modes, SS and
-  FF with extracted parasitics) and `scripts/own_checks.sh`. It takes hours and is not part of CI.
+* `make signoff` runs `make flow`, then `signoff run signoff/uplink_converter.toml --record` (every check, both modes, SS,
+  TT and FF with extracted parasitics) and `scripts/own_checks.sh`. From an empty build folder it took about 4 hours on 14
+  threads in run flow-4 (about 40 minutes of it in `signoff run`), and it is not part of CI.
 * `make own-checks-faults` runs each own check on an input with a planted fault, which it must report.
 * `make views` writes the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) from the final database.
 * `python3 model/make_cases.py` regenerates `tests/cases/`.
