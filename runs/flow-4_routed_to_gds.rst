@@ -241,6 +241,13 @@ The clock-tree items, func mode, SS::
 The scan-shift simulation flushed a pattern through all 16 chains of the final netlist (6_final.v). check_floorplan read
 3_place.odb (the script's default), not the final database.
 
+Hand-off views
+--------------
+
+``make views`` (one session a corner) wrote the GDS, LEF, netlist, SDCs, SPEF and Liberty at slow and fast from
+6_final.odb into build/views. The first clock-to-output row of the pkt_clk outputs reads 413.0 ps in the slow view and
+238.6 ps in the fast one, so the fast view carries fast delays.
+
 What the run decided
 --------------------
 

@@ -32,6 +32,8 @@ unless the table says otherwise; the run's record is runs/flow-4_routed_to_gds.r
 | Cells as placed | about 50,000, ceiling 100,000 | 110,075 logic cells at placement, 120,633 in the final database, 21 macros (**missed**) | flow-4 |
 | Synthesized cells (signoff size) | at most 1.5 times 100,000 | 113,602; size passes | flow-4 |
 | Die and core | outline from 52% at the start, 1.25:1 | die 349.65 x 279.72 um (97,804 um2), core 346.95 x 277.56 um (96,299 um2) | flow-4 |
+| Utilization at the start | 52% | 52% by the outline; 48.9% after detailed placement (own floorplan check) | flow-4 |
+| Kept M7 tracks | a third | 1,830 of 5,463 (33.5%) in 15 stripes; floorplan check passed (macros, pins, layers) | flow-4 own checks, 3_place.odb |
 | Utilization, final | | 50.2% (16,281 um2 of cells, 465 of taps, 31,614 of macros over the core) | flow-4 |
 | core_clk setup at placement, SS | within about 5% of the period | -1.6 ps worst, TNS -1.9 ps | flow-4 (equal to flow-3) |
 | Setup, routed and extracted, both modes | met at SS, TT, FF | func SS -1.7 ps, 3 endpoints, 4.1 ps in all (**missed**); every other mode and corner met | flow-4 signoff slack |
@@ -50,6 +52,7 @@ unless the table says otherwise; the run's record is runs/flow-4_routed_to_gds.r
 | Power, func workload at TT | | 147.3 mW | flow-4 signoff power |
 | Crossings, structure, size, netlist equal to synthesis, netlist equal to RTL | pass | all pass | flow-4 signoff |
 | Gate-level bench on the final netlist | pass | 22 of 22 | flow-4 signoff gatesim |
+| Hand-off views (`make views`), one session a corner | written | GDS, LEF, netlist, SDC, SPEF and Liberty at slow and fast; pkt_clk clock-to-output 413 ps slow, 239 ps fast | flow-4 |
 | Own checks on planted faults | each caught | 9 of 9 | checks-1 |
 
 What is open:
@@ -71,7 +74,6 @@ What is open:
 * Three mutants survive that no test at the ports can see (runs/bench-2_function_group.rst).
 * rtl/cordic_serial.sv and rtl/cordic_vector.sv each hold the arctangent table; it is not yet shared.
 * The scan chains are split by clock domain, so the one pkt_clk chain is shorter than the rest.
-* The hand-off views (`make views`) have not been written from the final database of flow-4.
 * CI took 28 minutes on a clean clone of commit c0c3b84 with an empty HOME and three cores (`CI_CORES=3`), over the 20
   minutes aimed at.
 
