@@ -209,7 +209,17 @@ arrays that synthesis keeps as memory words; on the placed netlist without them 
 run flow-3.
 
 The failing items were entered in signoff/pending during this run, each with its figure and cause.
-A second ``signoff run`` with that list was under way when this record was written.
+A second ``signoff run signoff/uplink_converter.toml -j 12 --record`` on the same database then read them::
+
+   OPEN  electrical   7 of 13 items passed, 848 s
+   OPEN  slack        45 of 48 items passed, 853 s
+   OPEN  clocks       27 of 34 items passed, 1437 s
+   OPEN  ir           0 of 2 items passed, 1661 s
+   SIGNOFF OPEN uplink_converter (not signed off): 24 passed; open: ir, slack, clocks, electrical; not applicable: frozen,
+   antenna, rebuilt, levels, faults, record
+
+with the same figures in runs/signoff.csv, and utilisation_pct 50.2, placed_cells 120,633, logic_cells 102,636 and
+ir_drop_pct 3.74 in its report.
 
 Own checks (``scripts/own_checks.sh``, signoff's SS and FF SPEF)::
 

@@ -19,7 +19,7 @@ block of run flow-3 (`scripts/layout_picture.sh` on its 3_place.odb).
 The design is **not signed off**. Run flow-4 (RTL of commit be78cdd, flow of commits 0af4067 to detailed routing, 29b3f9d for the ECO and fcbaa6a for the final stage) built every stage from an
 empty build folder to GDS, and `make signoff` ran every check of `signoff` in both modes at SS, TT and FF on it. Its verdict
 was SIGNOFF FAIL: 24 checks passed, and ir, slack, clocks and electrical failed. Those items now stand in `signoff/pending`,
-and a second `signoff run` with that list was under way when this was written. The project's own clock-tree check fails too (insertion and skew, below). Figures are from run flow-4
+and a second `signoff run signoff/uplink_converter.toml -j 12 --record` on the same database with that list gave SIGNOFF OPEN: the same 24 checks passed, and ir, slack, clocks and electrical are open. The project's own clock-tree check fails too (insertion and skew, below). Figures are from run flow-4
 unless the table says otherwise; the run's record is runs/flow-4_routed_to_gds.rst.
 
 | Target | Limit | Measured | Run |
@@ -29,7 +29,7 @@ unless the table says otherwise; the run's record is runs/flow-4_routed_to_gds.r
 | Bench runs | all pass | 16 of 16 items | flow-4 signoff bench |
 | Coverage, lines and branches | at least 90% | 98.7% and 98.2% | bench-2; signoff coverage passes in flow-4 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 (three survivors, below) | bench-2; signoff mutants passes in flow-4 |
-| Cells as placed | about 50,000, ceiling 100,000 | 110,075 logic cells at placement, 120,633 in the final database, 21 macros (**missed**) | flow-4 |
+| Cells as placed | about 50,000, ceiling 100,000 | 110,075 logic cells at placement, 120,633 in the final database (signoff's logic_cells 102,636), 21 macros (**missed**) | flow-4 |
 | Synthesized cells (signoff size) | at most 1.5 times 100,000 | 113,602; size passes | flow-4 |
 | Die and core | outline from 52% at the start, 1.25:1 | die 349.65 x 279.72 um (97,804 um2), core 346.95 x 277.56 um (96,299 um2) | flow-4 |
 | Utilization at the start | 52% | 52% by the outline; 48.9% after detailed placement (own floorplan check) | flow-4 |
