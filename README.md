@@ -74,8 +74,8 @@ What is open:
 * Three mutants survive that no test at the ports can see (runs/bench-2_function_group.rst).
 * rtl/cordic_serial.sv and rtl/cordic_vector.sv each hold the arctangent table; it is not yet shared.
 * The scan chains are split by clock domain, so the one pkt_clk chain is shorter than the rest.
-* CI took 28 minutes on a clean clone of commit c0c3b84 with an empty HOME and three cores (`CI_CORES=3`), over the 20
-  minutes aimed at.
+* CI took about 31 minutes on a clean clone of commit 93fec11 with an empty HOME and six cores (`CI_CORES=6`; 6 of 6
+  steps passed), over the 20 minutes aimed at.
 
 ## Layout of the repository
 
