@@ -2,10 +2,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(PROJECT_DIR)/scripts/read_check_database.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
-# The platform gives M8 and M9 no resistance; values from the extraction rules,
-# as in the final stage's hook.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+source $::env(PROJECT_DIR)/flow/layer_rc.tcl
 
 set failures {}
 proc fail {message} {

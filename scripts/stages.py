@@ -22,7 +22,7 @@ STAGES = [
     ("cts", ["flow/cts_*.tcl", "flow/post_cts.tcl"], ["CLOCK TREE"], "4_cts.odb"),
     ("route", [], ["GLOBAL ROUTE", "DETAILED ROUTE"], "5_3_fillcell.odb"),
     ("eco", ["flow/eco.tcl", "flow/eco_extract.tcl"], ["ECO"], "5_route.odb"),
-    ("final", ["flow/final_pre.tcl"], ["FINISH"], "6_final.gds"),
+    ("final", ["flow/final_pre.tcl", "flow/layer_rc.tcl"], ["FINISH"], "6_final.gds"),
 ]
 
 

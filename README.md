@@ -73,6 +73,8 @@ What is open:
   (runs/flow-3_full_pass.rst).
 * Three mutants survive that no test at the ports can see (runs/bench-2_function_group.rst).
 * rtl/cordic_serial.sv and rtl/cordic_vector.sv each hold the arctangent table; it is not yet shared.
+* The tree stage (`flow/cts_pre.tcl`) names the buffer ahead of the divider's scan loads after its own output net, and the
+  final stage renames it (`flow/final_pre.tcl`); the name should be set right in the tree stage at its next run.
 * The scan chains are split by clock domain, so the one pkt_clk chain is shorter than the rest.
 * CI took about 31 minutes on a clean clone of commit 93fec11 with an empty HOME and six cores (`CI_CORES=6`; 6 of 6
   steps passed), over the 20 minutes aimed at.
