@@ -85,10 +85,24 @@ export GRT_HOLD_MARGIN       = 10
 export DETAILED_ROUTE_END_ITERATION = 30
 
 # ECO
-# The ECO stage repairs what the routed database still misses, with hold
-# first, a few buffers at most, and routes the touched nets again.
-export ECO_HOLD_MARGIN      = 5
-export ECO_ROUTE_ITERATIONS = 64
+# The ECO stage repairs what the routed database still misses and routes the touched nets again. ECO_CLOCK_SLEW is the
+# SDCs' clock-path limit. A clock delay stage is about 15 ps at SS and 0.6 of that at FF. Setup is repaired to 30 ps,
+# because the repaired paths of trial eco-1 read up to 35 ps worse once routed and extracted than the repair had
+# estimated them. A hold delay cell at an endpoint pin needs 40 ps of setup slack there.
+export ECO_CLOCK_SLEW         = 80
+export ECO_CLOCK_REPEATER     = BUFx12f_ASAP7_75t_SL
+export ECO_CLOCK_REPEATER_LARGE = BUFx24_ASAP7_75t_SL
+export ECO_CLOCK_REPEAT_SPAN  = 80
+export ECO_SKEW_CELL          = BUFx4f_ASAP7_75t_SL
+export ECO_SKEW_STAGE         = 15
+export ECO_SKEW_FAST_RATIO    = 0.6
+export ECO_SKEW_MARGIN        = 10
+export ECO_SETUP_MARGIN       = 30
+export ECO_HOLD_MARGIN        = 5
+export ECO_HOLD_CELL          = BUFx2_ASAP7_75t_R
+export ECO_HOLD_STAGES        = 4
+export ECO_HOLD_SETUP_RESERVE = 40
+export ECO_ROUTE_ITERATIONS   = 64
 
 # FINISH
 # The stock metrics report takes about ten minutes a stage at this size, and
