@@ -108,7 +108,17 @@ placement parasitics unless the record says otherwise. DRC counts are not given 
      - 0 after detailed route and after the ECO route; signoff drc and lvs pass
      - 121,482 logic cells and 21 macros; 16,386 um2 of cells; die 91,855.5 um2; IR drop 2.09% and 2.15%
 
+   * - eco-1
+     - 5a33bf4 ECO (without the clock repeaters, setup margin 10) on flow-5's routed database
+     - ECO, routed and extracted (OpenRCX, own timing report)
+     - -34.7 (-65.3 in flow-5's ECO)
+     - -129.5
+     - +1.9 at FF; SS +11.7
+     - 
+     - 0 after the ECO route
+     - 969 nets routed again; clock delay on 5 flops
+
 Records: ``flow-1_first_synthesis_and_placement.rst``, ``bench-1_yosys_read_simulation.rst``,
 ``flow-2_placement_with_scan.rst``, ``bench-2_function_group.rst``, ``flow-3_full_pass.rst``, ``flow-4_routed_to_gds.rst``,
-``checks-1_own_check_faults.rst``, ``cts-1_tree_trials.rst``, ``flow-5_gated_clocks.rst``. The CI timing run ci-1 is
+``checks-1_own_check_faults.rst``, ``cts-1_tree_trials.rst``, ``flow-5_gated_clocks.rst``, ``eco-1_extracted_repair.rst``. The CI timing run ci-1 is
 recorded in the README.
