@@ -118,7 +118,8 @@ ci:
 	bash scripts/ci.sh
 
 # HAND-OFF VIEWS
-# Each corner is written in its own session, so the fast view keeps the fast clock-to-output.
+# Each corner is written in its own session, so the fast views keep the fast clock-to-output. A corner has a normal
+# view for setup and a minimum view for hold.
 VIEWS      ?= $(CURDIR)/build/views
 VIEWS_ODB  ?= $(RESULTS)/6_final.odb
 VIEWS_SPEF ?= $(RESULTS)/6_final.spef
@@ -146,13 +147,14 @@ check-views:
 	  done; \
 	done; exit $$status
 
-# The view check once more on a copy of the views with one setup arc taken out of the SS Liberty and one pin moved
-# in the LEF, which it must report. The flat timing of the check above is reused.
+# The view check once more on a copy of the views with one setup arc taken out of the SS view, the longest-path
+# clock-to-output of one port put into the SS minimum view and one pin moved in the LEF, which it must report. The flat
+# timing of the check above is reused.
 VIEWS_FAULTS = $(VIEWS)/faults
 check-views-faults:
 	rm -rf $(VIEWS_FAULTS)
 	mkdir -p $(VIEWS_FAULTS)/check
-	cp $(VIEWS)/uplink_converter.lef $(VIEWS)/uplink_converter_SS.lib $(VIEWS_FAULTS)/
+	cp $(VIEWS)/uplink_converter.lef $(VIEWS)/uplink_converter_SS.lib $(VIEWS)/uplink_converter_SS_min.lib $(VIEWS_FAULTS)/
 	cp $(CHECK_VIEWS)/flat_SS.tcl $(VIEWS_FAULTS)/check/
 	python3 scripts/plant_view_faults.py $(VIEWS_FAULTS)
 	if $(VIEWS_ENV) VIEWS_DIR=$(VIEWS_FAULTS) CHECK_DIR=$(VIEWS_FAULTS)/check CHECK_CORNER=SS CHECK_ROLE=views \
@@ -162,8 +164,27 @@ check-views-faults:
 	fi
 	grep -E "^FAIL check_views" $(VIEWS_FAULTS)/check_views.log || true
 	if grep -q "^FAIL check_views SS pin pkt_in_valid:" $(VIEWS_FAULTS)/check_views.log && \
-	   grep -q "^FAIL check_views SS setup cpri_rx_data\[5\]:" $(VIEWS_FAULTS)/check_views.log; then \
-	  echo "check-views-faults: both planted faults caught"; \
+	   grep -q "^FAIL check_views SS setup cpri_rx_data\[5\]:" $(VIEWS_FAULTS)/check_views.log && \
+	   grep -q "^FAIL check_views SS hold pkt_in_ready:" $(VIEWS_FAULTS)/check_views.log; then \
+	  echo "check-views-faults: all three planted faults caught"; \
 	else \
 	  echo "check-views-faults: MISSED, see $(VIEWS_FAULTS)/check_views.log"; exit 1; \
 	fi
+
+# INTEGRATION FIGURES
+# Clock arrival and packet clock-to-output at each corner, in one session a corner with only its libraries loaded, and
+# at TT the power of signoff's per-instance report split by clock domain.
+FIGURES_CORNERS    ?= SS TT FF
+FIGURES_ODB        ?= $(RESULTS)/6_final.odb
+FIGURES_SPEF       ?= $(RESULTS)/6_final.spef
+FIGURES_SDC        ?= $(CURDIR)/constraints/func.sdc
+FIGURES_POWER_TSV  ?= $(CURDIR)/build/signoff/uplink_converter/power/instances.tsv
+FIGURES_CLOCK_LIST ?= $(CURDIR)/build/signoff/uplink_converter/power/clocks.log
+.PHONY: integration-figures
+integration-figures:
+	for corner in $(FIGURES_CORNERS); do \
+	  FIGURES_CORNER=$$corner FIGURES_ODB=$(FIGURES_ODB) FIGURES_SPEF=$(FIGURES_SPEF) FIGURES_SDC=$(FIGURES_SDC) \
+	  FIGURES_POWER_TSV=$(FIGURES_POWER_TSV) FIGURES_CLOCK_LIST=$(FIGURES_CLOCK_LIST) \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/integration_figures.tcl RUN_LOG_NAME_STEM=integration_figures_$$corner \
+	    || exit 1; \
+	done

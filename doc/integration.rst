@@ -7,7 +7,7 @@ each mode. Ports, packets and registers are given in the interface specification
 function, clocking and resets in the specification (Uplink converter specification).
 
 Every figure in these notes comes from run flow-5 unless a sentence names another run. The block is not signed off (see the
-README), and the figures that the hand-off views of run flow-5 would give are marked as not yet measured.
+README).
 
 Placement
 ---------
@@ -81,31 +81,72 @@ strap, from x = 335.504 to 337.104 um, lies east of the last kept stripe, where 
 the core. It has no M7 pair below it and is joined to the grid through the M8 straps. The top joins the straps from its
 own M9 straps laid over them, or from the layer above.
 
-Power on the functional workload of the testbench at TT:
+Signoff's power check of run flow-5 gives 147.0 mW on the functional workload of the testbench at TT. ``make
+integration-figures`` splits it by clock domain. It gives every instance of the final database a domain, from the
+functional SDC with the tree built, and sums the per-instance power report of that check over the domains:
 
 .. list-table::
    :header-rows: 1
 
    * - Part
+     - Instances
      - Power (mW)
    * - core_clk logic
-     - not yet measured
+     - 35,025
+     - 8.12
    * - clk_h logic
-     - not yet measured
+     - 28,853
+     - 2.11
    * - clk_q logic
-     - not yet measured
+     - 28,418
+     - 1.77
    * - cpri_clk logic
-     - not yet measured
+     - 13,639
+     - 0.61
    * - pkt_clk logic
-     - not yet measured
-   * - SRAM macros
-     - not yet measured
+     - 1,493
+     - 0.22
+   * - Clock network
+     - 1,906
+     - 8.54
+   * - Logic with data of two clocks
+     - 10,635
+     - 0.06
+   * - Logic with no clocked data
+     - 1,513
+     - 0.00
+   * - Tap, fill and decap cells
+     - 240,441
+     - 0.00
+   * - SRAM macros, from their Liberty views
+     - 21
+     - 74.07
+   * - Sum of the per-instance report
+     - 361,944
+     - 95.50
+   * - SRAM macros, from the specification's figures per macro
+     - 21
+     - 51.50
    * - Total
-     - 147.0 (run flow-5)
+     -
+     - 147.00
 
-The clock network (tree buffers, clock gates and clock pins) takes a share of the total that is not yet measured on run
-flow-5. The activity comes from a zero-delay simulation, so glitch power is left out. The SRAM power is what their Liberty
-and the specification's figures per macro state, so the total is an estimate.
+Each cell is given the clock whose data arrive at its outputs, because a cell switches when the registers that launch
+its inputs do. A register therefore counts in the domain of its own clock, with the power of its clock pin, since the
+report gives one figure per instance. A cell where data of two clocks meet is counted apart. These are clk_q with
+cpri_clk (3,591 cells), clk_h with clk_q (3,464), clk_q with pkt_clk (2,375), clk_q with core_clk (771), clk_h with
+core_clk (432), and one cell each of core_clk with cpri_clk and with pkt_clk. The cells with no clocked data are mostly
+buffers of the ``scan_en`` tree, which is held at 0 in functional mode.
+
+The clock network is every cell whose output carries a clock: 1,137 tree buffers, 766 tree inverters and the three
+clock gates. Its 8.54 mW are 5.8% of the total, 8.9% of the per-instance report and 39.9% of the power outside the SRAM
+macros. By the clock that each cell carries, the tree of core_clk takes 4.73 mW, clk_h 1.88 mW, clk_q 1.22 mW, cpri_clk
+0.47 mW and pkt_clk 0.24 mW.
+
+The activity comes from a zero-delay simulation, so glitch power is left out. The per-instance report holds for each
+SRAM macro only the power of its Liberty view at the workload's activity. The total of the power check adds the
+specification's figures per macro to it (4 mW for each capture macro and 1.5 mW for each other macro). The SRAM power
+therefore rests on Liberty and on those figures alone, so the total is an estimate.
 
 The static drop with the M9 pins as ideal sources is 2.09% on ``VDD`` and 2.15% on ``VSS`` in run flow-5 (14.7 and 15.0
 mV), largest at working-memory macro ``g_set[0].g_bank[0]`` near (204.8, 118.5) um. The specification limits it to 3% per rail, and that 3% is the block's share of the chip's static IR
@@ -136,38 +177,73 @@ Clocks and timing
 
 Every budget counts from the mean clock arrival at the block's registers of that clock. Against the clock at the
 block's clock pin, the top therefore sets an input delay of the budget plus the mean insertion delay below, and an output
-delay of the budget less it. The mean insertion delay runs from the clock pin to the register clock pins, macro clock
-pins left out:
+delay of the budget less it. The insertion delay runs from the clock pin to the register clock pins, macro clock pins
+and clock gates left out. The table gives its mean over the registers of each clock and, in parentheses, the earliest
+and the latest arrival. These are the early and the late arrival with the SDC's derates, and the mean takes each
+register midway between its two. clk_h and clk_q count from the core_clk pin through their clock gates. The figures are
+those of ``make integration-figures`` on the final database of run flow-5, with one openroad session per corner:
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
+     - Registers
      - SS (ps)
      - TT (ps)
      - FF (ps)
    * - core_clk
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 4,171
+     - 356.7 (319.1 to 406.5)
+     - 281.3 (253.4 to 325.5)
+     - 241.8 (216.6 to 284.0)
+   * - clk_h
+     - 2,545
+     - 362.9 (318.0 to 450.4)
+     - 292.4 (255.9 to 369.5)
+     - 256.0 (223.2 to 329.7)
+   * - clk_q
+     - 4,095
+     - 331.5 (278.1 to 455.6)
+     - 266.3 (221.8 to 369.9)
+     - 232.6 (192.1 to 325.3)
    * - cpri_clk
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 3,591
+     - 277.9 (243.0 to 383.7)
+     - 222.9 (194.4 to 318.7)
+     - 194.5 (169.1 to 285.1)
    * - pkt_clk
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 403
+     - 171.9 (139.5 to 198.5)
+     - 141.3 (109.7 to 165.6)
+     - 126.9 (94.5 to 150.9)
 
 The Liberty views also give the earliest and latest clock arrival inside the block as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` of each clock pin.
 
-The clock-to-output of the packet outputs after the rising edge of ``pkt_clk`` at the block pin is not yet measured on
-run flow-5. The views of run flow-4 gave 296 to 472 ps at SS, 222 to 341 ps at TT and 181 to 269 ps at FF over the 76
-outputs, at the specification's 10 fF load. Each
-view holds one clock-to-output table per output, from the longest path, so a hold check at the top sees the outputs
-switch later than they can. Hold at the packet outputs must be judged from the flat block's hold slack, which ``make
-check-views`` prints for every output at each corner.
+The clock-to-output of the 76 packet outputs (``pkt_out_*`` and ``pkt_in_ready``) after the rising edge of ``pkt_clk``
+at the block pin is given below at the specification's 10 fF load, as a range over the outputs. The earliest arrival at
+an output is its shortest path with the early derate, and the latest its longest path with the late derate. The figures
+are those of ``make integration-figures`` on the final database of run flow-5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Earliest arrival (ps)
+     - Latest arrival (ps)
+   * - SS
+     - 257.8 to 320.6
+     - 308.8 to 478.4
+   * - TT
+     - 194.4 to 243.8
+     - 228.9 to 351.7
+   * - FF
+     - 158.9 to 201.3
+     - 184.3 to 281.1
+
+``pkt_in_ready`` has the latest arrival at every corner, and ``pkt_out_data[5]`` (``pkt_out_data[6]`` at FF) the
+earliest. The normal view of each corner holds the latest arrival at each output and the minimum view the earliest, so
+the top times setup with the one and hold with the other (see Hand-off views).
 
 * clk_h and clk_q are made inside the block by two clock gates at the tap of the core_clk tree and never leave it. The
   views have no pin for them, and the top must not define clocks inside the block.
@@ -346,7 +422,9 @@ Hand-off views
    * - ``uplink_converter.lef``
      - outline, signal pins as placed, M9 supply pins, cover of M1 to M8 with the kept M7 stripes open
    * - ``uplink_converter_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - functional-mode timing models, one per corner
+     - normal views, the functional-mode timing models of each corner for setup
+   * - ``uplink_converter_SS_min.lib``, ``_TT_min.lib``, ``_FF_min.lib``
+     - minimum views, the same models with the earliest clock-to-output, for hold
    * - ``uplink_converter.v``
      - the final netlist, without fill and tap cells
    * - ``uplink_converter_SS.spef``, ``_TT.spef``, ``_FF.spef``
@@ -355,32 +433,103 @@ Hand-off views
      - the block's constraints of each mode, with the scan port constraints written in. They source the installed
        ``/opt/signoff/sdc.tcl`` for the budgets at the mean clock arrival.
 
-Each Liberty view is written in an openroad session with only its own corner loaded, because with several corners loaded
-the fast view gets the slow clock-to-output. It is written from the functional SDC without the port driving cells, since
-the timing model would otherwise count the driver of the clock port into every arc. The abstract is OpenROAD's
-``write_abstract_lef`` output, whose cover of every occupied layer is replaced by the cover described under Placement.
+Each corner has two Liberty views of the cell ``uplink_converter``, which differ only in their clock-to-output tables.
+The normal view gives the latest arrival at each output and serves setup. The minimum view gives the earliest and serves
+hold. The top reads both views of a corner, the normal view with ``read_liberty -max`` and the minimum view with
+``read_liberty -min``. A top that reads the normal view alone sees the outputs switch later than they can, and its
+hold checks there are optimistic by as much, 183.0 ps at ``pkt_in_ready`` at SS.
+
+Both views carry the block's derates (5% on cells and nets, 10% on the SRAM macros). The top must therefore keep the
+``uplink_converter`` cell out of its own derates, for example with ``set_timing_derate -cell_delay -early 1.0`` and
+``-late 1.0`` on that Liberty cell, as ``make check-views`` does.
+
+The views of a corner are written in one openroad session with only that corner loaded, because with several corners
+loaded the fast view gets the slow clock-to-output. The session reads the functional SDC without the port driving cells,
+since the timing model would otherwise count the driver of the clock port into every arc. OpenSTA's
+``write_timing_model`` gives the pins, their capacitances and the form of every arc. It sets the SDC's derates aside
+while it works, however, and it writes only the longest path to each output. We therefore write the values of the arcs
+again from the same session, with the derates in force:
+
+* A setup arc holds the worst margin over the paths from its input to the registers of its clock, which is the late
+  data delay from the pin, less the early clock latency from the clock pin, plus the setup time. A hold arc holds the
+  worst late clock latency, less the early data delay, plus the hold time.
+* Each clock-to-output table is moved by one offset. At the load that the top presents with the SDC's load on the port,
+  it then gives the latest derated arrival after the clock edge at the clock pin in the normal view, and the earliest in
+  the minimum view. OpenSTA adds the capacitance of the view's output pin, which is the wire inside the block, to the
+  load on the port, so the offset is taken at the sum (10 fF plus the pin at the packet outputs). The slope over the
+  load is that of the output's driver, as ``write_timing_model`` gives it.
+* The ``min_clock_tree_path`` and ``max_clock_tree_path`` values of the clock pins are those of ``write_timing_model``,
+  without derates.
+
+The script then sets every derate to 1.0, works out the setup and hold margins once more, and stops if any of them
+differs from the value of ``write_timing_model`` by more than 0.01 ps. This shows that the new values are the tool's
+arcs with the derates added and nothing else. On run flow-5 the largest such difference was 0.0005 ps. The abstract is
+OpenROAD's ``write_abstract_lef`` output, whose cover of every occupied layer is replaced by the cover described under
+Placement.
 
 ``make check-views`` times the views as the top will, after ``make views``. For each corner it times the flat block
-(final database, SPEF and the functional SDC), then reads the LEF and that corner's Liberty into a wrapper netlist with
-the same ports, drivers and loads. There each budget is applied against the clock at the block's clock pin, moved by the
-clock arrival of the register that the flat SDC refers it to, and the worst setup and hold slack of every port that has a
-budget against core_clk, cpri_clk or pkt_clk is compared with the flat block's. A difference above 25 ps at any port
-fails the check. The check also fails on a pin of the database that the LEF misses or places elsewhere, on a cover that
-differs from the one described above, on a port without a Liberty pin or capacitance, and on a combinational arc from
-port to port. ``make check-views-faults`` runs the view part once more with one setup arc taken out of the SS view and one
-pin moved in the LEF, and fails unless both are reported.
+(final database, SPEF and the functional SDC), then reads the LEF and that corner's two Liberty views into a wrapper
+netlist with the same ports, drivers and loads. There each budget is applied against the clock at the block's clock pin,
+moved by the clock arrival of the register that the flat SDC refers it to, and the worst setup and hold slack of every
+port that has a budget against core_clk, cpri_clk or pkt_clk is compared with the flat block's. A difference above 25 ps
+at any port fails the check. The check also fails on a pin of the database that the LEF misses or places elsewhere, on
+a cover that differs from the one described above, on a port without a Liberty pin or capacitance in either view, on an
+arc that only one of the two views has, and on a combinational arc from port to port. ``make check-views-faults`` runs
+the view part once more with one setup arc taken out of the SS normal view, the clock-to-output arcs of
+``pkt_in_ready`` in the SS minimum view replaced by those of the normal view, and one pin moved in the LEF, and fails
+unless all three are reported.
 
-The views differ from the flat block in two known ways. The clock-to-output arcs carry the block's late derate and come
-from the longest path to each output, so the wrapper derates its own drivers but not the view, and hold at the outputs
-reads better in the view by the spread between the longest and the shortest path (see Clocks and timing). The setup and
-hold arcs at the inputs carry no derate, so the inputs read better in the view by about 5% of the clock insertion and the
-path inside the block. Where either exceeds 25 ps the check fails, and the top must not rely on the view at that port
-without the difference as margin. On the views of run flow-4 the check failed at every corner for these two reasons: the
-largest difference at SS was 35.0 ps in setup (``pkt_in_valid``) and 170.7 ps in hold (``pkt_in_ready``). The views of run
-flow-5 are not yet built.
+On the database of run flow-5 the check passes at every corner. The table gives the largest difference of each kind as
+the slack in the view less the flat block's, so a positive difference means that the view reads better. The last two
+columns are the same check on the views as ``write_timing_model`` writes them, which failed at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup (ps)
+     - Hold (ps)
+     - Setup, tool's views (ps)
+     - Hold, tool's views (ps)
+   * - SS
+     - +8.8 (``cpri_rx_sync``)
+     - +10.0 (``pkt_in_data[5]``)
+     - +35.6 (``pkt_in_valid``)
+     - +183.3 (``pkt_in_ready``)
+   * - TT
+     - -9.4 (``pkt_in_data[5]``)
+     - +9.1 (``pkt_in_data[5]``)
+     - +25.8 (``pkt_in_valid``)
+     - +125.4 (``pkt_in_ready``)
+   * - FF
+     - -7.0 (``pkt_in_data[5]``)
+     - +7.5 (``pkt_in_data[5]``)
+     - +20.7 (``pkt_in_valid``)
+     - +94.4 (``pkt_in_ready``)
+
+The differences that remain come from the driving cells that the SDC puts on the input and clock pins. The views are
+written with an ideal edge at every pin, and in the wrapper each driver sees the view's pin as one capacitance, where in
+the flat block it drives the RC network of the pin's net. At SS we traced them as follows:
+
+* At a clock pin the driver's slew of about 24 ps slows the first tree buffer behind the pin by 5.0 ps late and 4.1 ps
+  early (``clock_balance_8`` on pkt_clk). The driver itself is 0.1 ps slower late and 1.6 ps faster early in the flat
+  block than in the wrapper. Every output therefore reads 5.4 ps better in setup and 2.7 ps worse in hold in the view,
+  and the capture clock of every input arrives a few ps early in the view.
+* At an input pin the same holds for its data, and the more so the longer its net. ``pkt_in_data[5]`` (16.3 fF) reads
+  10.0 ps better in hold, 5.4 ps of it from the clock pin and 4.6 ps from its own pin. There the driver and the first
+  buffer behind the pin take 99.0 ps early in the flat block and 104.3 ps in the view, of which the driver is 52.3 ps
+  into the net and 41.5 ps into the lumped pin. ``cpri_rx_sync`` (9.2 fF) reads 8.8 ps better in setup, because its
+  data arrives 11.4 ps early in the view (driver 38.5 against 33.1 ps, first buffer 41.9 against 36.5 ps) and its
+  capture clock 2.6 ps early.
+
+Where the view reads better than the flat block, the top must keep the difference as margin. ``make check-views`` prints
+the difference of every port at each corner.
 
 What the views rest on:
 
+* The views carry the block's derates, and their arcs are taken at the SDC's conditions, with an ideal edge at every pin
+  and the SDC's load at the outputs. The setup and hold arcs do not change with the slew at the pin, and the
+  clock-to-output tables are exact at the SDC's load only.
 * The SRAM macros have typical timing views only. Their delays are derated by 10% at every corner, and every figure at an
   SRAM pin is an estimate.
 * The parasitics are one extraction of the final layout by OpenRCX with the kit's rules. ASAP7 has one set of extraction
@@ -388,5 +537,5 @@ What the views rest on:
 * The abstract carries no antenna data. The netlist and SPEF name the flat block's own instances and nets.
 
 Not checked by the project: the GDS against the LEF (the block's own LVS compares the GDS with its database), the GDS for
-M7 shapes inside the kept stripes, the timing of the scan ports of the clk_h and clk_q chains in the views, and a
-shift-mode timing model, of which none is written.
+M7 shapes inside the kept stripes, the timing of the scan ports of the clk_h and clk_q chains in the views, the views
+at input slews and output loads other than the SDC's, and a shift-mode timing model, of which none is written.

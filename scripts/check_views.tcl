@@ -74,8 +74,7 @@ if {$::env(CHECK_ROLE) eq "flat"} {
   set sdc [open $written]
   set lines [split [read $sdc] "\n"]
   close $sdc
-  # The wrapper's own drivers take the block's derates. The view is left at its own values, because its delay arcs
-  # were written from the derated block.
+  # The wrapper's own drivers take the block's derates. The view is left at 1.0, because its arcs already carry them.
   set wrapper_sdc ""
   foreach line $lines {
     if {[regexp {^set_timing_derate -(early|late) \S+$} $line]} {
@@ -150,7 +149,9 @@ proc fail {message} {
 
 read_lef $::env(TECH_LEF)
 read_lef $views/uplink_converter.lef
-read_liberty $views/uplink_converter_$corner.lib
+# The normal view times setup and the minimum view hold, as the top reads them.
+read_liberty -max $views/uplink_converter_$corner.lib
+read_liberty -min $views/uplink_converter_${corner}_min.lib
 set master [[ord::get_db] findMaster uplink_converter]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -246,37 +247,63 @@ if {![llength $flat_stripes] || [llength $gaps] != [llength $flat_stripes]} {
 }
 
 # LIBERTY PINS
-set library [open $views/uplink_converter_$corner.lib]
-set text [read $library]
-close $library
-set lib_pins {}
-set starts [regexp -all -indices -inline {\n    pin\("[^"]+"\)} $text]
-lappend starts [list [string length $text] {}]
-foreach start [lrange $starts 0 end-1] next [lrange $starts 1 end] {
-  set body [string range $text [lindex $start 0] [expr {[lindex $next 0] - 1}]]
-  regexp {pin\("([^"]+)"\)} $body -> name
-  dict set lib_pins $name $body
-}
-dict for {name direction} $ports {
-  if {![dict exists $lib_pins $name]} {
-    fail "liberty $name: no pin"
-  } elseif {![regexp {\n\s*capacitance : [0-9.]+;} [dict get $lib_pins $name]]} {
-    fail "liberty $name: no capacitance"
+# Both views must have the same pins and arcs, or OpenSTA pairs the wrong arcs between them.
+set arc_lists {}
+foreach file [list uplink_converter_$corner.lib uplink_converter_${corner}_min.lib] {
+  set library [open $views/$file]
+  set text [read $library]
+  close $library
+  set lib_pins {}
+  set starts [regexp -all -indices -inline {\n    pin\("[^"]+"\)} $text]
+  lappend starts [list [string length $text] {}]
+  foreach start [lrange $starts 0 end-1] next [lrange $starts 1 end] {
+    set body [string range $text [lindex $start 0] [expr {[lindex $next 0] - 1}]]
+    regexp {pin\("([^"]+)"\)} $body -> name
+    dict set lib_pins $name $body
   }
-}
-dict for {name body} $lib_pins {
-  if {![dict exists $ports $name] && $name ni [dict keys $supplies]} {
-    fail "liberty $name: a pin that the block does not have"
-  }
-}
-if {[regexp {timing_type : combinational} $text]} {
-  fail "liberty: a combinational arc from port to port"
-}
-foreach clock [dict keys $flat_clocks] {
-  foreach type {min_clock_tree_path max_clock_tree_path} {
-    if {![dict exists $lib_pins $clock] || ![string match "*timing_type : $type;*" [dict get $lib_pins $clock]]} {
-      fail "liberty $clock: no $type"
+  dict for {name direction} $ports {
+    if {![dict exists $lib_pins $name]} {
+      fail "liberty $file $name: no pin"
+    } elseif {![regexp {\n\s*capacitance : [0-9.]+;} [dict get $lib_pins $name]]} {
+      fail "liberty $file $name: no capacitance"
     }
+  }
+  set arcs {}
+  dict for {name body} $lib_pins {
+    if {![dict exists $ports $name] && $name ni [dict keys $supplies]} {
+      fail "liberty $file $name: a pin that the block does not have"
+    }
+    foreach group [regexp -all -inline {\n      timing\(\) \{\n.*?\n      \}} $body] {
+      set related ""
+      regexp {related_pin : "([^"]+)";} $group -> related
+      if {![regexp {timing_type : (\S+);} $group -> type]} {
+        fail "liberty $file $name: a timing group without timing_type"
+        continue
+      }
+      lappend arcs [list $name $related $type]
+    }
+  }
+  if {[regexp {timing_type : combinational} $text]} {
+    fail "liberty $file: a combinational arc from port to port"
+  }
+  foreach clock [dict keys $flat_clocks] {
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+      if {![dict exists $lib_pins $clock] || ![string match "*timing_type : $type;*" [dict get $lib_pins $clock]]} {
+        fail "liberty $file $clock: no $type"
+      }
+    }
+  }
+  lappend arc_lists [lsort $arcs]
+}
+lassign $arc_lists normal minimum
+foreach arc $normal {
+  if {$arc ni $minimum} {
+    fail "liberty: arc [lindex $arc 2] of [lindex $arc 0] from [lindex $arc 1] in the normal view only"
+  }
+}
+foreach arc $minimum {
+  if {$arc ni $normal} {
+    fail "liberty: arc [lindex $arc 2] of [lindex $arc 0] from [lindex $arc 1] in the minimum view only"
   }
 }
 
@@ -308,7 +335,7 @@ read_sdc $check/wrapper_$corner.sdc
 
 # PORT SLACK
 set compared 0
-set largest {setup 0.0 hold 0.0}
+set largest {setup {0.0 none} hold {0.0 none}}
 dict for {port flat} $flat_slacks {
   set view [port_slacks $port [dict get $ports $port]]
   foreach check {setup hold} {
@@ -324,7 +351,9 @@ dict for {port flat} $flat_slacks {
       continue
     }
     set difference [expr {$found - $expected}]
-    dict set largest $check [expr {max([dict get $largest $check], abs($difference))}]
+    if {abs($difference) > abs([lindex [dict get $largest $check] 0])} {
+      dict set largest $check [list $difference $port]
+    }
     incr compared
     puts [format "check_views %s %s %-22s flat %9.1f view %9.1f difference %6.1f ps" $corner $check $port \
       $expected $found $difference]
@@ -342,8 +371,8 @@ dict for {clock mean} $flat_clocks {
 if {$compared == 0} {
   fail "no port slack was compared"
 }
-set summary [format "%d slacks compared, largest difference %.1f ps in setup and %.1f ps in hold (tolerance %.1f ps)" \
-  $compared [dict get $largest setup] [dict get $largest hold] $tolerance]
+set summary [format "%d slacks compared, largest difference %+.1f ps in setup (%s) and %+.1f ps in hold (%s),\
+  tolerance %.1f ps" $compared {*}[dict get $largest setup] {*}[dict get $largest hold] $tolerance]
 if {$failures} {
   puts "check_views $corner: FAIL, $failures items, $summary"
   exit 1
