@@ -6,8 +6,9 @@ the top as GDS, a LEF abstract, Liberty timing models at SS, TT and FF, the Veri
 each mode. Ports, packets and registers are given in the interface specification (Uplink converter interface), and the
 function, clocking and resets in the specification (Uplink converter specification).
 
-Every figure in these notes comes from run flow-5 unless a sentence names another run. The block is not signed off (see the
-README).
+Every figure in these notes comes from the release run of release 1.0 (commit dbaa2e9) unless a sentence names another
+run. Through detailed routing that run repeats run flow-5 exactly, so the outline, pins, grid and scan chains of the two
+are the same. The block is not signed off (see the README).
 
 Placement
 ---------
@@ -81,7 +82,7 @@ strap, from x = 335.504 to 337.104 um, lies east of the last kept stripe, where 
 the core. It has no M7 pair below it and is joined to the grid through the M8 straps. The top joins the straps from its
 own M9 straps laid over them, or from the layer above.
 
-Signoff's power check of run flow-5 gives 147.0 mW on the functional workload of the testbench at TT. ``make
+Signoff's power check of the release run gives 146.9 mW on the functional workload of the testbench at TT. ``make
 integration-figures`` splits it by clock domain. It gives every instance of the final database a domain, from the
 functional SDC with the tree built, and sums the per-instance power report of that check over the domains:
 
@@ -92,64 +93,65 @@ functional SDC with the tree built, and sums the per-instance power report of th
      - Instances
      - Power (mW)
    * - core_clk logic
-     - 35,025
-     - 8.12
+     - 35,108
+     - 8.14
    * - clk_h logic
-     - 28,853
+     - 28,859
      - 2.11
    * - clk_q logic
-     - 28,418
+     - 28,191
      - 1.77
    * - cpri_clk logic
-     - 13,639
+     - 13,642
      - 0.61
    * - pkt_clk logic
-     - 1,493
+     - 1,496
      - 0.22
    * - Clock network
-     - 1,906
-     - 8.54
+     - 1,940
+     - 8.45
    * - Logic with data of two clocks
-     - 10,635
+     - 10,633
      - 0.06
    * - Logic with no clocked data
      - 1,513
      - 0.00
    * - Tap, fill and decap cells
-     - 240,441
+     - 240,481
      - 0.00
    * - SRAM macros, from their Liberty views
      - 21
      - 74.07
    * - Sum of the per-instance report
-     - 361,944
-     - 95.50
+     - 361,884
+     - 95.43
    * - SRAM macros, from the specification's figures per macro
      - 21
      - 51.50
    * - Total
      -
-     - 147.00
+     - 146.93
 
 Each cell is given the clock whose data arrive at its outputs, because a cell switches when the registers that launch
 its inputs do. A register therefore counts in the domain of its own clock, with the power of its clock pin, since the
 report gives one figure per instance. A cell where data of two clocks meet is counted apart. These are clk_q with
-cpri_clk (3,591 cells), clk_h with clk_q (3,464), clk_q with pkt_clk (2,375), clk_q with core_clk (771), clk_h with
+cpri_clk (3,591 cells), clk_h with clk_q (3,464), clk_q with pkt_clk (2,375), clk_q with core_clk (769), clk_h with
 core_clk (432), and one cell each of core_clk with cpri_clk and with pkt_clk. The cells with no clocked data are mostly
 buffers of the ``scan_en`` tree, which is held at 0 in functional mode.
 
-The clock network is every cell whose output carries a clock: 1,137 tree buffers, 766 tree inverters and the three
-clock gates. Its 8.54 mW are 5.8% of the total, 8.9% of the per-instance report and 39.9% of the power outside the SRAM
-macros. By the clock that each cell carries, the tree of core_clk takes 4.73 mW, clk_h 1.88 mW, clk_q 1.22 mW, cpri_clk
-0.47 mW and pkt_clk 0.24 mW.
+The clock network is every cell whose output carries a clock: 1,940 cells, the tree buffers and inverters, the ECO's
+clock repeaters and delay chains, and the three clock gates. Its 8.45 mW are 5.8% of the total, 8.9% of the per-instance
+report and 39.6% of the power outside the SRAM macros. By the clock that each cell carries, the tree of core_clk takes
+4.71 mW, clk_h 1.84 mW, clk_q 1.22 mW, cpri_clk 0.47 mW and pkt_clk 0.21 mW.
 
 The activity comes from a zero-delay simulation, so glitch power is left out. The per-instance report holds for each
 SRAM macro only the power of its Liberty view at the workload's activity. The total of the power check adds the
 specification's figures per macro to it (4 mW for each capture macro and 1.5 mW for each other macro). The SRAM power
 therefore rests on Liberty and on those figures alone, so the total is an estimate.
 
-The static drop with the M9 pins as ideal sources is 2.09% on ``VDD`` and 2.15% on ``VSS`` in run flow-5 (14.7 and 15.0
-mV), largest at working-memory macro ``g_set[0].g_bank[0]`` near (204.8, 118.5) um. The specification limits it to 3% per rail, and that 3% is the block's share of the chip's static IR
+The static drop with the M9 pins as ideal sources is 2.10% on ``VDD`` and 2.14% on ``VSS`` in the release run (14.7 and
+15.0 mV), largest at the working-memory macros ``g_set[0].g_bank[0]`` (VDD) and ``g_set[0].g_bank[2]`` (VSS) near x =
+204.8 um. The specification limits it to 3% per rail, and that 3% is the block's share of the chip's static IR
 budget. The drop of the top's grid up to the block's M9 pins adds to it, so the top must hold its own share below the
 chip budget less 3% per rail.
 
@@ -181,7 +183,7 @@ delay of the budget less it. The insertion delay runs from the clock pin to the 
 and clock gates left out. The table gives its mean over the registers of each clock and, in parentheses, the earliest
 and the latest arrival. These are the early and the late arrival with the SDC's derates, and the mean takes each
 register midway between its two. clk_h and clk_q count from the core_clk pin through their clock gates. The figures are
-those of ``make integration-figures`` on the final database of run flow-5, with one openroad session per corner:
+those of ``make integration-figures`` on the final database of the release run, with one openroad session per corner:
 
 .. list-table::
    :header-rows: 1
@@ -193,29 +195,29 @@ those of ``make integration-figures`` on the final database of run flow-5, with 
      - FF (ps)
    * - core_clk
      - 4,171
-     - 356.7 (319.1 to 406.5)
-     - 281.3 (253.4 to 325.5)
-     - 241.8 (216.6 to 284.0)
+     - 354.3 (314.7 to 455.1)
+     - 279.2 (249.6 to 358.3)
+     - 239.9 (215.8 to 307.5)
    * - clk_h
      - 2,545
-     - 362.9 (318.0 to 450.4)
-     - 292.4 (255.9 to 369.5)
-     - 256.0 (223.2 to 329.7)
+     - 363.6 (318.6 to 436.9)
+     - 292.4 (256.4 to 352.0)
+     - 255.6 (223.6 to 308.7)
    * - clk_q
      - 4,095
-     - 331.5 (278.1 to 455.6)
-     - 266.3 (221.8 to 369.9)
-     - 232.6 (192.1 to 325.3)
+     - 331.2 (278.1 to 443.6)
+     - 265.9 (221.8 to 356.0)
+     - 232.1 (192.1 to 310.2)
    * - cpri_clk
      - 3,591
-     - 277.9 (243.0 to 383.7)
-     - 222.9 (194.4 to 318.7)
-     - 194.5 (169.1 to 285.1)
+     - 278.3 (243.2 to 387.7)
+     - 223.2 (194.7 to 314.4)
+     - 194.8 (169.3 to 276.6)
    * - pkt_clk
      - 403
-     - 171.9 (139.5 to 198.5)
-     - 141.3 (109.7 to 165.6)
-     - 126.9 (94.5 to 150.9)
+     - 172.4 (134.4 to 208.4)
+     - 136.4 (105.4 to 166.1)
+     - 117.9 (90.3 to 144.8)
 
 The Liberty views also give the earliest and latest clock arrival inside the block as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` of each clock pin.
@@ -223,7 +225,7 @@ The Liberty views also give the earliest and latest clock arrival inside the blo
 The clock-to-output of the 76 packet outputs (``pkt_out_*`` and ``pkt_in_ready``) after the rising edge of ``pkt_clk``
 at the block pin is given below at the specification's 10 fF load, as a range over the outputs. The earliest arrival at
 an output is its shortest path with the early derate, and the latest its longest path with the late derate. The figures
-are those of ``make integration-figures`` on the final database of run flow-5:
+are those of ``make integration-figures`` on the final database of the release run:
 
 .. list-table::
    :header-rows: 1
@@ -232,17 +234,16 @@ are those of ``make integration-figures`` on the final database of run flow-5:
      - Earliest arrival (ps)
      - Latest arrival (ps)
    * - SS
-     - 257.8 to 320.6
-     - 308.8 to 478.4
+     - 249.4 to 317.6
+     - 298.6 to 468.2
    * - TT
-     - 194.4 to 243.8
-     - 228.9 to 351.7
+     - 186.2 to 235.5
+     - 219.0 to 341.8
    * - FF
-     - 158.9 to 201.3
-     - 184.3 to 281.1
+     - 151.0 to 190.1
+     - 175.1 to 270.8
 
-``pkt_in_ready`` has the latest arrival at every corner, and ``pkt_out_data[5]`` (``pkt_out_data[6]`` at FF) the
-earliest. The normal view of each corner holds the latest arrival at each output and the minimum view the earliest, so
+``pkt_in_ready`` has the latest arrival at every corner, and ``pkt_out_data[5]`` the earliest. The normal view of each corner holds the latest arrival at each output and the minimum view the earliest, so
 the top times setup with the one and hold with the other (see Hand-off views).
 
 * clk_h and clk_q are made inside the block by two clock gates at the tap of the core_clk tree and never leave it. The
@@ -463,7 +464,7 @@ again from the same session, with the derates in force:
 
 The script then sets every derate to 1.0, works out the setup and hold margins once more, and stops if any of them
 differs from the value of ``write_timing_model`` by more than 0.01 ps. This shows that the new values are the tool's
-arcs with the derates added and nothing else. On run flow-5 the largest such difference was 0.0005 ps. The abstract is
+arcs with the derates added and nothing else. On the release views the largest such difference was 0.0004 ps (0.0005 ps on those of run flow-5). The abstract is
 OpenROAD's ``write_abstract_lef`` output, whose cover of every occupied layer is replaced by the cover described under
 Placement.
 
@@ -479,7 +480,7 @@ the view part once more with one setup arc taken out of the SS normal view, the 
 ``pkt_in_ready`` in the SS minimum view replaced by those of the normal view, and one pin moved in the LEF, and fails
 unless all three are reported.
 
-On the database of run flow-5 the check passes at every corner. The table gives the largest difference of each kind as
+On the release database the check passes at every corner, with the same largest differences as on run flow-5. The table gives the largest difference of each kind as
 the slack in the view less the flat block's, so a positive difference means that the view reads better. The last two
 columns are the same check on the views as ``write_timing_model`` writes them, which failed at every corner.
 

@@ -666,6 +666,13 @@ Insertion and skew
    of picoseconds of each other. Aligning the middles of their spreads delays the earlier branches, which uses part of the
    margin under the cap.
 
+Intended skew
+   Where a setup miss remains after the ECO's sizing and its capture flop launches paths with enough slack, the ECO puts
+   a chain of BUFx4f between the flop's leaf net and its clock pin, and only where the flop's own hold at FF stays met with
+   the chain (``flow/eco.tcl``). In release 1.0 this holds for the five ``u_phase_correction.i_low`` flops of the
+   five-operand sum (four stages, about 95 ps at SS) and one datapath flop (one stage). These flops are counted in the
+   insertion and skew figures like every other register, so they set core_clk's latest register arrival.
+
 Clock slew
    ``signoff`` holds clock pins to 60 ps at TT. For the same load the kit's clock buffers and gates switch 1.28 to 1.42
    times slower at SS than at TT (BUFx12f and ICGx4, SLVT, 20 to 160 fF, rising edges the slowest), so a pin whose slew is

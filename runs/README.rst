@@ -118,7 +118,17 @@ placement parasitics unless the record says otherwise. DRC counts are not given 
      - 0 after the ECO route
      - 969 nets routed again; clock delay on 5 flops
 
+   * - release-1
+     - 00efbb2 through detailed route, dbaa2e9 ECO, final and make signoff, on a fresh clone
+     - GDS, every signoff check and the own checks, both modes, SS, TT and FF (extracted)
+     - -19.1 (func SS; capture read mux)
+     - -71.6
+     - -2.4 (func and shift FF, scan inputs); SS +7.7
+     - none with a 15% reserve
+     - 0 after detailed route and after the ECO route; signoff drc and lvs pass
+     - 121,382 logic cells and 21 macros; 16,396 um2 of cells; SIGNOFF OPEN (slack, electrical)
+
 Records: ``flow-1_first_synthesis_and_placement.rst``, ``bench-1_yosys_read_simulation.rst``,
 ``flow-2_placement_with_scan.rst``, ``bench-2_function_group.rst``, ``flow-3_full_pass.rst``, ``flow-4_routed_to_gds.rst``,
-``checks-1_own_check_faults.rst``, ``cts-1_tree_trials.rst``, ``flow-5_gated_clocks.rst``, ``eco-1_extracted_repair.rst``. The CI timing run ci-1 is
+``checks-1_own_check_faults.rst``, ``cts-1_tree_trials.rst``, ``flow-5_gated_clocks.rst``, ``eco-1_extracted_repair.rst``, ``release-1.rst``. The CI timing run ci-1 is
 recorded in the README.

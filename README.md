@@ -7,71 +7,86 @@ drift: a phase ramp across the bins for the fractional part, a one-sample window
 on the reference-signal symbols by a least-squares slope and tracked by a second-order loop. The block is hardened flat in
 ASAP7 at a 1.0 GHz core clock with on-block 500 MHz and 250 MHz divided clocks, with 21 SRAM macros.
 
+**Release 1.0 (commit dbaa2e9) is not signed off.** Its `make signoff` gave SIGNOFF OPEN: 26 checks pass, and slack
+(setup at SS -19.1 ps, hold at FF -2.4 ps) and electrical (13 data pins over 320 ps of slew at SS, 15 at FF) fail only on
+their pending rows. The project's clock-tree check fails on the insertion caps, the skew within each domain and two
+crossings. The release record is runs/release-1.rst.
+
 ![Routed block](doc/layout_routed.png)
 
-The picture shows the routed block of run flow-5 (doc/layout_routed.png, the routing picture of the flow's final report,
-reduced by `scripts/routed_picture.sh`): the SRAM macros in pale green, M2 to M7 wiring over them, the CPRI pins on the west
-edge, the packet pins on the east edge, core_clk alone in the middle of the south edge and the other clock, reset and scan
-pins at its east end. doc/layout.png is the placed
-block of run flow-3 (`scripts/layout_picture.sh` on its 3_place.odb).
+The picture shows the released block (doc/layout_routed.png, the routing picture of the flow's final report, reduced by
+`scripts/routed_picture.sh`): the SRAM macros in pale green, M2 to M7 wiring over them, the CPRI pins on the west edge,
+the packet pins on the east edge, core_clk alone in the middle of the south edge and the other clock, reset and scan pins
+at its east end. doc/layout.png is the placed block of run flow-3 (`scripts/layout_picture.sh` on its 3_place.odb).
 
 ## Status
 
-The design is **not signed off**. Run flow-5 rebuilt the block from synthesis to GDS with the changes made at RTL freeze:
-clk_h and clk_q from clock gates at the tap of the core_clk tree (RTL of commit e3b52a8), the outline fixed from the
-starting netlist, core_clk below the middle of the register area, a denser grid, the new tree hooks, repair against
-global-route parasitics and an ECO that routes incrementally. `make signoff` on it gave SIGNOFF FAIL: 25 checks passed,
-slack and electrical are open (setup at SS -65.3 ps, hold at FF -21.5 ps, 27 data pins over 320 ps of slew), and the clocks
-check failed only on three pending rows of run flow-4 that no longer fail, which have since been removed (a run of the
-clocks check alone on the same database then passed 34 of 34 items). The project's
-clock-tree check fails (insertion caps, skew within each domain, one crossing, clock-network slew). The records are
-runs/flow-5_gated_clocks.rst and runs/cts-1_tree_trials.rst, and runs/flow-4_routed_to_gds.rst for the earlier structure.
+Release 1.0 was built from an empty build folder on a fresh clone: synthesis through detailed routing at commit 00efbb2,
+whose stage inputs are those of the release, then the ECO, the final stage and `make signoff NUM_CORES=14` at dbaa2e9
+(runs/release-1.rst). Through detailed routing it repeats run flow-5 exactly. The ECO of the release repairs against the
+extracted parasitics with global-route estimates for the nets it changes, puts repeaters on the long clock-tree wires and
+a later clock on the capture flops of the one sum that sizing can't mend (runs/eco-1_extracted_repair.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Eight transforms per symbol | at most 42,000 core cycles | 41,763 (FIGURE transform_cycles) | flow-5 signoff bench |
-| Latency, last CPRI sample to last U-plane beat | at most 60 us | 44.44 us (FIGURE latency_ns) | flow-5 signoff bench |
-| Bench, coverage, mutants, gate-level bench | pass | 16 of 16; coverage and mutants pass (three survivors, below); gatesim 22 of 22 | flow-5 signoff |
-| Divider phase, four-state, scan shift | pass | 26 releases from every counter phase and shift; no unknown control output or divided clock; 16 chains, longest 1,043 | flow-5 own checks |
-| Cells, planned | about 50,000 first estimate; the corrected plan is the measured size | 120,377 cells and 14,864 flops unit by unit (specification, Size); 113,287 synthesized flat | scripts/unit_size.sh; flow-5 signoff size |
-| Cells as placed | ceiling 100,000 | 121,482 logic cells in the final database (**over**) | flow-5 own checks |
-| Die | 90,000 to 92,000 um2, 1.25:1, 52% at the start | 338.85 x 271.08 um (91,855.5 um2); 15,112 um2 of cells with scan flops and 31,614 um2 of macros at 52% | flow-5 signoff goals |
-| Setup, routed and extracted | met at SS, TT, FF | func SS -65.3 ps, 14 endpoints, 337.9 ps in all (**missed**); the rest met | flow-5 signoff slack |
-| Hold, routed and extracted | met at SS, TT, FF | FF -21.5 ps, 3 working-memory read-address pins, func and shift (**missed**, estimate: SRAM view) | flow-5 signoff slack |
-| Data slew | 320 ps | 27 pins over at SS (worst 401 ps), 2 at TT (**missed**) | flow-5 signoff electrical |
-| Clock tree, port skew, clock-pin slew at TT (signoff clocks) | pass | every item passes | flow-5 signoff clocks |
-| Insertion delay at SS | 350 ps core_clk, 420 ps divided | 477.6 (at an SRAM pin, estimate), 450.4, 455.6 ps (**missed**) | flow-5 own checks, signoff SPEF |
-| Skew within a domain | 80 ps | core_clk 115.8, clk_h 100.0, clk_q 131.6, cpri_clk 101.4 (**missed**); pkt_clk 34.0 | flow-5 own checks, SS |
-| Skew on core_clk to divided-clock crossings | 80 ps | 16.5 to 63.8 ps; clk_q to core_clk 145.3 ps (**missed**) | flow-5 own checks, SS |
-| Clock-network slew | 80 ps at every tree pin, SS and FF | 8 to 19 pins over per clock, worst 257 ps (**missed**) | flow-5 own checks |
-| Static IR drop | 3% per rail | VDD 2.09%, VSS 2.15% (flow-4: 3.60%, 3.74%) | flow-5 signoff ir |
-| Global and detailed route | no overflow, no violation | none with a 15% reserve (19.3% used); 0 violations, 1,187,610 um | flow-5 |
-| Kept M7 tracks | a third | 1,778 of 5,295 (33.6%) in 14 stripes | flow-5 placed database |
-| SLVT share | at most 32% of instances | 8.2% of 121,482 | flow-5 own checks |
-| DRC, LVS, routing, crossings, equivalence, RTL, SDC | pass | all pass | flow-5 signoff |
-| Power, func workload at TT | | 147.0 mW | flow-5 signoff power |
+| Eight transforms per symbol | at most 42,000 core cycles | 41,763 (FIGURE transform_cycles) | release-1 signoff bench |
+| Latency, last CPRI sample to last U-plane beat | at most 60 us | 44.44 us (FIGURE latency_ns) | release-1 signoff bench |
+| Bench, coverage, mutants, gate-level bench | pass | 16 of 16; lines 98.7%, branches 98.2%; mutants 29 of 30 caught and control mutants 18 of 20 (three survivors, below); gatesim 22 of 22 | release-1 signoff |
+| Divider phase, four-state, scan shift | pass | 26 releases from every counter phase and shift; no unknown control output or divided clock; 16 chains, longest 1,043 | release-1 own checks |
+| Cells, planned | about 50,000 first estimate; the corrected plan is the measured size | 120,377 cells and 14,864 flops unit by unit (specification, Size); 113,287 synthesized flat | scripts/unit_size.sh; release-1 signoff size |
+| Cells as placed | ceiling 100,000 | 121,382 logic cells in the final database (**over**); signoff size counts 102,371 without buffers and ties | release-1 |
+| Die | 90,000 to 92,000 um2, 1.25:1, 52% at the start | 338.85 x 271.08 um (91,855.5 um2) | release-1 signoff goals |
+| Setup, routed and extracted | met at SS, TT, FF | func SS -19.1 ps, 7 endpoints, 71.6 ps in all (**missed**); the rest met | release-1 signoff slack |
+| Hold, routed and extracted | met at SS, TT, FF | FF -2.4 ps, 4 scan inputs, func and shift (**missed**); SS and TT met | release-1 signoff slack |
+| Data slew | 320 ps | 13 pins over at SS (worst 324.2 ps), 15 at FF (329.8 ps) (**missed**); TT met | release-1 signoff electrical |
+| Clock tree, port skew, clock-pin slew at TT (signoff clocks) | pass | 34 of 34 items | release-1 signoff clocks |
+| Insertion delay at SS | 350 ps core_clk, 420 ps divided | 455.1 ps at the clock-delayed i_low flops (401.3 ps for every other register), 436.9, 443.6 ps (**missed**) | release-1 own checks, signoff SPEF |
+| Skew within a domain | 80 ps | at SS core_clk 107.4 (estimate, SRAM pins), clk_h 85.9 (estimate), clk_q 119.6, cpri_clk 105.1 (**missed**); pkt_clk 49.9 | release-1 own checks |
+| Skew on core_clk to divided-clock crossings | 80 ps | 11.0 to 58.9 ps; clk_q to core_clk 114.1 ps (estimate, SRAM pin) and clk_q to clk_h 83.4 ps (**missed**) | release-1 own checks, SS |
+| Clock-network slew | 80 ps at every tree pin, SS and FF | none over, worst 79.0 ps | release-1 own checks |
+| Static IR drop | 3% per rail | VDD 2.10%, VSS 2.14% | release-1 signoff ir |
+| Global and detailed route | no overflow, no violation | none with a 15% reserve; 0 violations, 1,188,031 um | release-1 |
+| Kept M7 tracks | a third | 1,778 of 5,295 (33.6%) in 14 stripes | flow-5 placed database (the release repeats it) |
+| SLVT share | at most 32% of instances | 8.4% of 121,382 | release-1 own checks |
+| DRC, LVS, routing, crossings, equivalence, RTL, SDC | pass | all pass | release-1 signoff |
+| Power, func workload at TT | | 146.9 mW (estimate: SRAM power from Liberty and the specification's figures) | release-1 signoff power |
+| Hand-off views against the flat block | within 25 ps at every port | largest 8.8 ps setup, 10.0 ps hold (SS) | release-1 `make check-views` |
 | CI | about 20 minutes | 7 of 7 steps pass in 1,523 s (25.4 min) on a clean clone of commit 7ca27e8 with an empty HOME and `CI_CORES=8`, beside a route run | ci-1 |
+
+What is closed: the function, the outline, the grid and its drop, routing, DRC and LVS, the clock network's slew, signoff's
+clock checks, and the views.
 
 What is open:
 
-* Setup at SS misses by 65.3 ps and hold at FF by 21.5 ps after the ECO, whose repair estimated its new and rerouted nets
-  from placement (it expected -10.8 ps); 27 data pins exceed 320 ps of slew. A second ECO round on the extracted
-  parasitics has not run.
-* The clock trees meet signoff's checks and most crossings but miss the insertion caps, the skew within each domain and
-  the 80 ps clock-network slew. The clk_q tree, which spans the die, is the deepest branch and sets the latency that the
-  other branches are padded to; the capture macros' clock pins hang on repeater chains of four to six stages; leaf buffers
-  behind long H-tree wires see up to 257 ps of slew; the cpri_clk tree from its south-east pin is not balanced.
-* The hand-off views of flow-5 have not been built, and the view check failed on the views of flow-4 (the timing model's
-  clock-to-output and input arcs, doc/integration.rst). No release has been made.
+* Setup at SS misses by 19.1 ps at the capture read mux (`u_capture_memory.slice_pair[0]` to `read_top` and `read_bottom`,
+  a 75-load buffer tree and two long wires), which the ECO estimated as met. Hold at FF misses by 2.4 ps at four scan
+  inputs, and 13 to 15 data pins are up to 10 ps over the slew limit. Three attempts are recorded: the ECO of run flow-5,
+  trial eco-1 and the release's ECO. A second ECO round on the extracted release database, or a copy of `slice_pair[0]`
+  for each half of the mux, has not run.
+* The clock trees miss the insertion caps, the skew within each domain and two crossings (runs flow-4, cts-1 and flow-5 and
+  the release). The clk_q tree, which spans the die, is the deepest branch and sets the latency that the other branches
+  are padded to, and the capture macros' clock pins hang on repeater chains. The ECO's clock delay on five i_low flops is
+  intended skew and sets core_clk's latest register arrival.
 * The placement repair sees the unbuffered `scan_en` net, whose slew enters the capture enables through a gate held by
-  case analysis, so the placement figure of flow-5 is not meaningful; `scan_en` is buffered only at the tree stage.
+  case analysis, so the placement figure is not meaningful; `scan_en` is buffered only at the tree stage.
 * The block is about 2.4 times the first estimate and over the 100,000-cell ceiling; the corrected plan is the measured
   size, and no cell was found to serve no function in the flat netlist.
-* The ECO stage routes the touched nets with the other wires kept (flow-5), and falls back to a full reroute only if the
-  router stops on a pin access, as it did once in run flow-4 (DRT-1231, where no cell near that pin had been touched).
+* The ECO stage routes the touched nets with the other wires kept, and falls back to a full reroute only if the router
+  stops on a pin access, as it did once in run flow-4 (DRT-1231).
+* The per-domain power rests on signoff's per-instance report, where the SRAM macros carry only their Liberty power.
 * Three mutants survive that no test at the ports can see (runs/bench-2_function_group.rst).
 * The scan chains are split by clock domain, so the one pkt_clk chain is shorter than the rest.
 * CI takes about 25 minutes, over the 20 aimed at; synthesis and global placement alone take about 15.
+
+## Hand-off views
+
+`make views` writes the views from the final database into `build/views`: the GDS, a LEF abstract (outline, pins as
+placed, M9 supply pins, M1 to M8 covered except the kept M7 stripes), the Verilog netlist, SPEF, the SDC of each mode, and
+two Liberty timing models per corner (SS, TT, FF, functional mode), a normal view for setup and a minimum view for hold,
+each in an openroad session of its own. `make check-views` times the LEF and Liberty in a wrapper against the flat block
+at each corner, and `make check-views-faults` shows that it reports a removed arc, a moved pin and a wrong minimum view.
+`make integration-figures` prints the clock arrival and packet clock-to-output per corner and the power by clock domain.
+doc/integration.rst tells the top how to place, power, clock, time and test the block. None of the views is committed.
 
 ## Layout of the repository
 
@@ -103,12 +118,11 @@ is missing. `scripts/routed_picture.sh`, which is not part of CI, also needs Ima
   database of the stage before, under `build/flow`. `make flow` runs every stage whose inputs changed, by content
   (`scripts/stages.py`), through GDS.
 * `make signoff` runs `make flow`, then `signoff run signoff/uplink_converter.toml --record` (every check, both modes, SS,
-  TT and FF with extracted parasitics) and `scripts/own_checks.sh`. It takes about four hours on 14 threads from an empty
-  build folder and is not part of CI.
+  TT and FF with extracted parasitics) and `scripts/own_checks.sh`. It took 3 hours 19 minutes through GDS and 44.5 minutes
+  for the checks on 14 threads from an empty build folder in the release run, and is not part of CI.
 * `make own-checks-faults` runs each own check on an input with a planted fault, which it must report.
-* `make views` writes the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode) from the final
-  database, one session a corner. `make check-views` times the LEF and Liberty in a wrapper against the flat block at each
-  corner, and `make check-views-faults` shows that it reports a removed arc and a moved pin.
+* `make views`, `make check-views`, `make check-views-faults` and `make integration-figures` are described under
+  Hand-off views. They read the final database and are not part of CI.
 * `scripts/own_checks.sh` runs the project's own checks on the final database: clock-tree insertion, skew per domain and
   crossing, and slew at every pin of the clock network, SLVT share, floorplan, divider phase, four-state and scan-shift
   simulations.
