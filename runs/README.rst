@@ -128,7 +128,17 @@ placement parasitics unless the record says otherwise. DRC counts are not given 
      - 0 after detailed route and after the ECO route; signoff drc and lvs pass
      - 121,382 logic cells and 21 macros; 16,396 um2 of cells; SIGNOFF OPEN (slack, electrical)
 
+   * - ci-2
+     - 5ed12d6
+     - CI on a clean clone, empty HOME, CI_CORES=8
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 7 of 7 steps pass in 1,639 s, beside signoff run --release
+
 Records: ``flow-1_first_synthesis_and_placement.rst``, ``bench-1_yosys_read_simulation.rst``,
 ``flow-2_placement_with_scan.rst``, ``bench-2_function_group.rst``, ``flow-3_full_pass.rst``, ``flow-4_routed_to_gds.rst``,
-``checks-1_own_check_faults.rst``, ``cts-1_tree_trials.rst``, ``flow-5_gated_clocks.rst``, ``eco-1_extracted_repair.rst``, ``release-1.rst``. The CI timing run ci-1 is
+``checks-1_own_check_faults.rst``, ``cts-1_tree_trials.rst``, ``flow-5_gated_clocks.rst``, ``eco-1_extracted_repair.rst``, ``release-1.rst``. The CI timing runs ci-1 and ci-2 are
 recorded in the README.

@@ -41,8 +41,8 @@ violations) are the same.
      - 44.5
      - signoff 36.3, own checks about 8
    * - ``signoff run --release``
-     - 
-     - see below
+     - 38.8
+     - on the same build, beside CI on a clean clone
 
 Verdict of ``make signoff``: **SIGNOFF OPEN** for ``uplink_converter``, not signed off. 26 checks pass (lock, size,
 placement, structure, design, bench, grid, equiv, coverage, crossings, lvs, macros, parasitics, corners, power, gatesim,
@@ -109,6 +109,10 @@ The remaining setup misses are the capture read mux, ``u_capture_memory.slice_pa
 launch paths with about 770 ps of slack, so a second ECO round on the extracted database would give them a clock delay
 too; a copy of ``slice_pair[0]`` for each half of the mux would remove the 75-load tree. The hold misses (2.4 ps at most)
 are scan inputs, which the ECO repaired to 5 ps against its estimate. Neither a second round nor the copy has run.
+
+``signoff run signoff/uplink_converter.toml --release -j 12 --out build/signoff_release`` on the same build gave
+**SIGNOFF FAIL**: 27 checks pass (the 26 above and record, which found runs/signoff.csv equal to the run's figures), and
+slack and electrical fail, since the release bars allow no open item. The release is made with them listed.
 
 Hand-off views of the release database, commit dbaa2e9, from ``make views check-views NUM_CORES=4`` (26.5 minutes):
 ``make check-views`` passes at SS, TT and FF (412 slacks at each corner, largest difference 8.8 ps setup and 10.0 ps hold

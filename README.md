@@ -9,8 +9,8 @@ ASAP7 at a 1.0 GHz core clock with on-block 500 MHz and 250 MHz divided clocks, 
 
 **Release 1.0 (commit dbaa2e9) is not signed off.** Its `make signoff` gave SIGNOFF OPEN: 26 checks pass, and slack
 (setup at SS -19.1 ps, hold at FF -2.4 ps) and electrical (13 data pins over 320 ps of slew at SS, 15 at FF) fail only on
-their pending rows. The project's clock-tree check fails on the insertion caps, the skew within each domain and two
-crossings. The release record is runs/release-1.rst.
+their pending rows, and `signoff run --release` fails on the same two. The project's clock-tree check fails on the
+insertion caps, the skew within each domain and two crossings. The release record is runs/release-1.rst.
 
 ![Routed block](doc/layout_routed.png)
 
@@ -51,7 +51,7 @@ a later clock on the capture flops of the one sum that sizing can't mend (runs/e
 | DRC, LVS, routing, crossings, equivalence, RTL, SDC | pass | all pass | release-1 signoff |
 | Power, func workload at TT | | 146.9 mW (estimate: SRAM power from Liberty and the specification's figures) | release-1 signoff power |
 | Hand-off views against the flat block | within 25 ps at every port | largest 8.8 ps setup, 10.0 ps hold (SS) | release-1 `make check-views` |
-| CI | about 20 minutes | 7 of 7 steps pass in 1,523 s (25.4 min) on a clean clone of commit 7ca27e8 with an empty HOME and `CI_CORES=8`, beside a route run | ci-1 |
+| CI | about 20 minutes | 7 of 7 steps pass in 1,639 s (27.3 min) on a clean clone of commit 5ed12d6 with an empty HOME and `CI_CORES=8`, beside `signoff run --release` (ci-1: 1,523 s beside a route run) | ci-2 |
 
 What is closed: the function, the outline, the grid and its drop, routing, DRC and LVS, the clock network's slew, signoff's
 clock checks, and the views.
@@ -76,7 +76,7 @@ What is open:
 * The per-domain power rests on signoff's per-instance report, where the SRAM macros carry only their Liberty power.
 * Three mutants survive that no test at the ports can see (runs/bench-2_function_group.rst).
 * The scan chains are split by clock domain, so the one pkt_clk chain is shorter than the rest.
-* CI takes about 25 minutes, over the 20 aimed at; synthesis and global placement alone take about 15.
+* CI takes about 25 to 27 minutes, over the 20 aimed at; synthesis and global placement alone take about 15.
 
 ## Hand-off views
 
