@@ -87,6 +87,8 @@ each in an openroad session of its own. `make check-views` times the LEF and Lib
 at each corner, and `make check-views-faults` shows that it reports a removed arc, a moved pin and a wrong minimum view.
 `make integration-figures` prints the clock arrival and packet clock-to-output per corner and the power by clock domain.
 doc/integration.rst tells the top how to place, power, clock, time and test the block. None of the views is committed.
+The released views are rebuilt by checking out commit dbaa2e9 and running `make signoff NUM_CORES=14`, then `make views
+check-views`.
 
 ## Layout of the repository
 
