@@ -480,9 +480,10 @@ the view part once more with one setup arc taken out of the SS normal view, the 
 ``pkt_in_ready`` in the SS minimum view replaced by those of the normal view, and one pin moved in the LEF, and fails
 unless all three are reported.
 
-On the release database the check passes at every corner, with the same largest differences as on run flow-5. The table gives the largest difference of each kind as
-the slack in the view less the flat block's, so a positive difference means that the view reads better. The last two
-columns are the same check on the views as ``write_timing_model`` writes them, which failed at every corner.
+On the release database the check passes at every corner. The table gives the largest difference of each kind as the
+slack in the view less the flat block's, so a positive difference means that the view reads better. The last two
+columns are the same check on the views of run flow-5 as ``write_timing_model`` writes them, which failed at every
+corner.
 
 .. list-table::
    :header-rows: 1
@@ -498,7 +499,7 @@ columns are the same check on the views as ``write_timing_model`` writes them, w
      - +35.6 (``pkt_in_valid``)
      - +183.3 (``pkt_in_ready``)
    * - TT
-     - -9.4 (``pkt_in_data[5]``)
+     - -9.3 (``pkt_in_data[5]``)
      - +9.1 (``pkt_in_data[5]``)
      - +25.8 (``pkt_in_valid``)
      - +125.4 (``pkt_in_ready``)
