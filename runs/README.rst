@@ -138,6 +138,16 @@ placement parasitics unless the record says otherwise. DRC counts are not given 
      - 
      - 7 of 7 steps pass in 1,639 s, beside signoff run --release
 
+   * - eco-2
+     - dbaa2e9 ECO reordered (clock delay ahead of sizing), on the release's routed database
+     - ECO repair; stopped in the incremental global route (GRT-0116)
+     - +10.9 estimated, not routed
+     - 
+     - +5.0 at FF, estimated
+     - congestion in the incremental global route of 200 nets
+     - not routed
+     - clock delay on 7 capture read flops
+
 Records: ``flow-1_first_synthesis_and_placement.rst``, ``bench-1_yosys_read_simulation.rst``,
 ``flow-2_placement_with_scan.rst``, ``bench-2_function_group.rst``, ``flow-3_full_pass.rst``, ``flow-4_routed_to_gds.rst``,
 ``checks-1_own_check_faults.rst``, ``cts-1_tree_trials.rst``, ``flow-5_gated_clocks.rst``, ``eco-1_extracted_repair.rst``, ``release-1.rst``. The CI timing runs ci-1 and ci-2 are

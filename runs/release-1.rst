@@ -114,6 +114,29 @@ are scan inputs, which the ECO repaired to 5 ps against its estimate. Neither a 
 **SIGNOFF FAIL**: 27 checks pass (the 26 above and record, which found runs/signoff.csv equal to the run's figures), and
 slack and electrical fail, since the release bars allow no open item. The release is made with them listed.
 
+Second ECO round (trial eco-2)
+------------------------------
+
+A second round ran on a copy of the release's routed database and its extraction, with the ECO of dbaa2e9 reordered so
+that the clock delay comes ahead of sizing (chosen from the extracted timing, not from the repair's estimate) and a
+stage delay of 24 ps, on 14 threads. The script was a copy outside the repository and is not committed.
+
+.. code-block:: text
+
+   ECO before slow: setup -19.1 ps, hold 1.6 ps, setup TNS -71.6 ps
+   ECO skew: 1 stages ahead of 3 flops on clknet_leaf_29_clock_register_root_clock (20.7 ps asked)
+   ECO after clock delay slow: setup 1.4 ps, hold 1.6 ps, setup TNS 0.0 ps
+   ECO after repair slow: setup 10.9 ps, hold 15.1 ps, setup TNS 0.0 ps
+   ECO after repair fast: setup 297.0 ps, hold 5.0 ps, setup TNS 0.0 ps
+   ECO: 200 nets to route again
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+Four groups of capture read flops (7 flops) got one or two stages, and the repair's estimate met setup and hold. The
+incremental global route of the 200 touched nets then stopped with congestion, and no congestion report was written.
+The first round's incremental route on the same outline had passed. The cause is not found: the ECO session sets no
+routing-layer reserve of its own, so one candidate is that this round's global router worked with the stock reserve,
+which did not converge on this outline in run flow-5. The round was not run again, so its routed figures are not known.
+
 Hand-off views of the release database, commit dbaa2e9, from ``make views check-views NUM_CORES=4`` (26.5 minutes):
 ``make check-views`` passes at SS, TT and FF (412 slacks at each corner, largest difference 8.8 ps setup and 10.0 ps hold
 at SS, 25 ps allowed), and ``make check-views-faults`` catches its three planted faults.

@@ -61,8 +61,9 @@ What is open:
 * Setup at SS misses by 19.1 ps at the capture read mux (`u_capture_memory.slice_pair[0]` to `read_top` and `read_bottom`,
   a 75-load buffer tree and two long wires), which the ECO estimated as met. Hold at FF misses by 2.4 ps at four scan
   inputs, and 13 to 15 data pins are up to 10 ps over the slew limit. Three attempts are recorded: the ECO of run flow-5,
-  trial eco-1 and the release's ECO. A second ECO round on the extracted release database, or a copy of `slice_pair[0]`
-  for each half of the mux, has not run.
+  trial eco-1 and the release's ECO. A second ECO round on the extracted release database (trial eco-2) met both in its
+  estimate but stopped in the incremental global route on congestion (GRT-0116), cause not found; a copy of
+  `slice_pair[0]` for each half of the mux has not been tried.
 * The clock trees miss the insertion caps, the skew within each domain and two crossings (runs flow-4, cts-1 and flow-5 and
   the release). The clk_q tree, which spans the die, is the deepest branch and sets the latency that the other branches
   are padded to, and the capture macros' clock pins hang on repeater chains. The ECO's clock delay on five i_low flops is
