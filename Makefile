@@ -43,8 +43,12 @@ place: $(RESULTS)/2_floorplan.odb
 cts: $(RESULTS)/3_place.odb
 	$(ORFS) do-cts
 
+# The repair after global routing loads the slow corner alone: with both
+# corners in one session the divided clocks' capture and launch take the other
+# corner's delays (flow/post_cts.tcl), and hold repair chased misses that one
+# corner a session does not have. Hold at FF is the ECO's.
 route: $(RESULTS)/4_cts.odb
-	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell
+	$(ORFS) CORNERS=slow do-5_1_grt do-5_2_route do-5_3_fillcell
 
 # The ECO reads the routed database (5_3_fillcell.odb) and writes 5_route.odb,
 # which the final stage reads.
