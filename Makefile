@@ -51,15 +51,30 @@ route: $(RESULTS)/4_cts.odb
 	$(ORFS) CORNERS=slow do-5_1_grt do-5_2_route do-5_3_fillcell
 
 # The ECO reads the routed database (5_3_fillcell.odb) and writes 5_route.odb,
-# which the final stage reads.
+# which the final stage reads. Each session loads one corner (see route): the
+# first repairs at SS and routes, the second repairs hold at FF from the first's
+# extracted parasitics and the SS setup slack listed from them, and routes.
 eco: $(RESULTS)/5_3_fillcell.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 	  ECO_EXTRACT_ODB=5_3_fillcell.odb ECO_EXTRACT_SPEF=5_4_eco_before.spef
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_INPUT_ODB=5_3_fillcell.odb ECO_INPUT_SDC=5_1_grt.sdc ECO_INPUT_SPEF=5_4_eco_before.spef \
+	  ECO_OUTPUT_ODB=5_4_eco_slow.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_slow \
+	  ECO_EXTRACT_ODB=5_4_eco_slow.odb ECO_EXTRACT_SPEF=5_4_eco_slow.spef
+	CHECK_ODB=5_4_eco_slow.odb CHECK_SDC=5_4_eco_slow.sdc CHECK_SPEF=$(RESULTS)/5_4_eco_slow.spef \
+	  CHECK_SETUP_FILE=$(RESULTS)/5_4_eco_setup_ss.txt CHECK_SETUP_BOUND=300 \
+	  $(ORFS) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/scripts/timing_report.tcl RUN_LOG_NAME_STEM=5_4_eco_slow_report
+	$(ORFS) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold \
+	  ECO_INPUT_ODB=5_4_eco_slow.odb ECO_INPUT_SDC=5_4_eco_slow.sdc ECO_INPUT_SPEF=5_4_eco_slow.spef \
+	  ECO_SETUP_FILE=5_4_eco_setup_ss.txt ECO_OUTPUT_ODB=5_route.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_after \
 	  ECO_EXTRACT_ODB=5_route.odb ECO_EXTRACT_SPEF=5_4_eco_after.spef
-	CHECK_ODB=5_route.odb CHECK_SDC=5_route.sdc CHECK_SPEF=$(RESULTS)/5_4_eco_after.spef \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/timing_report.tcl RUN_LOG_NAME_STEM=5_4_eco_report
+	for corners in slow fast; do \
+	  CHECK_ODB=5_route.odb CHECK_SDC=5_route.sdc CHECK_SPEF=$(RESULTS)/5_4_eco_after.spef \
+	    $(ORFS) CORNERS=$$corners run RUN_SCRIPT=$(CURDIR)/scripts/timing_report.tcl \
+	    RUN_LOG_NAME_STEM=5_4_eco_report_$$corners || exit 1; \
+	done
 
 final: $(RESULTS)/5_route.odb
 	$(ORFS) do-final do-gds

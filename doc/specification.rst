@@ -723,12 +723,15 @@ Insertion and skew
 
 Intended skew
    Where a setup miss remains after the ECO's sizing and its capture flop launches paths with enough slack, the ECO puts
-   a chain of BUFx4f between the flop's leaf net and its clock pin, and only where the flop's own hold at FF stays met with
-   the chain (``flow/eco.tcl``). In release 1.0 this holds for the five ``u_phase_correction.i_low`` flops of the
-   five-operand sum (four stages, about 95 ps at SS) and one datapath flop (one stage). These flops are counted in the
-   insertion and skew figures like every other register, so they set core_clk's latest register arrival. Release 1.1
-   reduces that sum by carry-save in the stage before and splits its carry-propagate add over two stages (Correction),
-   so that it needs no clock delay.
+   a chain of BUFx4f between the flop's leaf net and its clock pin, only where the flop's own hold at SS keeps the chain's
+   delay and the hold margin, and only where the flop's clock arrival with the chain stays within its clock's insertion
+   cap and within the latest arrival that clock already has, so that neither the cap nor the domain's skew grows
+   (``flow/eco.tcl``). Hold at FF behind such a chain is the ECO's second session's, with delay cells in the data path.
+   In release 1.0 the ECO gave such chains to the five ``u_phase_correction.i_low`` flops of the five-operand sum (four
+   stages, about 95 ps at SS) and one datapath flop, with no bound, and they set core_clk's latest register arrival.
+   Release 1.1 reduces that sum by carry-save in the stage before and splits its carry-propagate add over two stages
+   (Correction), so that it needs no clock delay. While core_clk's latest arrival stands over its cap, no core_clk flop takes a
+   chain.
 
 Clock slew
    ``signoff`` holds clock pins to 60 ps at TT. For the same load the kit's clock buffers and gates switch 1.28 to 1.42

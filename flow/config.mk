@@ -110,13 +110,19 @@ export ECO_CLOCK_REPEATER_LARGE = BUFx24_ASAP7_75t_SL
 export ECO_CLOCK_REPEAT_SPAN  = 80
 export ECO_SKEW_CELL          = BUFx4f_ASAP7_75t_SL
 export ECO_SKEW_STAGE         = 15
-export ECO_SKEW_FAST_RATIO    = 0.6
+export ECO_INSERTION_CAPS     = core_clk 350 clk_h 420 clk_q 420
 export ECO_SKEW_MARGIN        = 10
 export ECO_SETUP_MARGIN       = 30
 export ECO_HOLD_MARGIN        = 10
 export ECO_SLEW_MARGIN        = 4
 export ECO_HOLD_CELL          = BUFx2_ASAP7_75t_R
 export ECO_HOLD_STAGES        = 4
+# Hold at FF is repaired in a session of its own with delay cells at the endpoint pins (flow/eco_hold.tcl), from the SS
+# setup slack that the slow corner's report lists (the Makefile's eco target). In the tree stage's paths of run flow-6 a
+# BUFx2_ASAP7_75t_R hold cell took 12.0 to 16.3 ps at FF and 26.2 to 41.1 ps early at SS (record hold-1), so each cell is
+# counted at 32 ps of SS setup and an endpoint takes at most six.
+export ECO_FAST_HOLD_STAGES   = 6
+export ECO_HOLD_STAGE_SS      = 32
 export ECO_HOLD_SETUP_RESERVE = 40
 export ECO_ROUTE_ITERATIONS   = 64
 

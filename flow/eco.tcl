@@ -1,56 +1,9 @@
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
-
-# CONSTRAINTS AND PARASITICS
-# The SDC is read again with the tree built, so port budgets follow the tree.
-# Every net is first estimated from its global route and then takes its
-# extracted parasitics, each corner reading the SPEF in its own right, or the
-# fast corner keeps estimated hold. A net that the repair adds or changes is
-# estimated again from its new global route. Without the estimate, such nets
-# fell back to wire-load models (EST-0027) and the repair of run flow-5 saw
-# -10.8 ps where the routed result had -65.3 ps.
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
-if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
-  set_dont_use $::env(DONT_USE_CELLS)
-}
-
-# ROUTING RESOURCES
-# The incremental route works to the flow's layer reserve. The routed database
-# already carries it from the global route stage, and it is set again so that
-# the ECO does not rely on that.
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-
-remove_fillers
-global_route -start_incremental
-estimate_parasitics -global_routing
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
-}
-
-proc report_eco_slack {label} {
-  foreach corner $::env(CORNERS) {
-    puts [format "ECO %s %s: setup %.1f ps, hold %.1f ps, setup TNS %.1f ps" $label $corner \
-      [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner] \
-      [sta::total_negative_slack -max -corner $corner]]
-  }
-}
-report_eco_slack before
-
-# CELLS BEFORE THE REPAIR
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-# PLACER GRID
-# insert_buffer legalizes each new cell, which needs the detailed placer's
-# grid: without it the tool stopped on a division by zero in
-# dpl::Opendp::pointOffMacro. A placement pass over the legal database makes
-# the grid and moves nothing.
-detailed_placement
+# This session loads the slow corner alone (the Makefile's eco target): with
+# both corners in one session the divided clocks take the other corner's delays
+# up to their gate copies (flow/post_cts.tcl). It repairs slew, setup and hold
+# at SS and routes; flow/eco_hold.tcl then repairs hold at FF with the fast
+# corner alone.
+source $::env(FLOW_DIR)/eco_open.tcl
 
 # CLOCK SLEW
 # Some tree wires run far on M2 to M4 to the next buffer (clknet_4_10__leaf_cpri_clk reaches a leaf buffer about 250 um
@@ -153,15 +106,38 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 report_eco_slack "after setup repair"
 
 # CLOCK DELAY AT CAPTURE FLOPS
-# A setup miss that sizing did not mend, such as the five-operand sum into
-# u_phase_correction.i_low (about 40 cells at SS), gets a later clock at its
-# capture flops when the paths that those flops launch have the slack to give
-# and their own hold at the fast corner stays met. The delay is a chain of the
-# tree's balance buffers in front of the flops' clock pins, one chain for the
-# flops of one leaf net.
+# A setup miss that sizing did not mend gets a later clock at its capture
+# flops when the paths that those flops launch have the slack to give, their
+# own hold at SS keeps the delay and the hold margin (hold at FF is
+# flow/eco_hold.tcl's, with delay cells in the data path), and the flops'
+# clock arrival with the delay stays within both the insertion cap of their
+# clock (the requirements, Targets: 350 ps on core_clk, 420 ps on the divided
+# clocks) and the latest arrival that clock already has, so that neither the
+# cap nor the domain's skew grows. The delay is a chain of the tree's balance
+# buffers in front of the flops' clock pins, one chain for the flops of one
+# leaf net.
 set skew_cell [lindex [get_lib_cells */$::env(ECO_SKEW_CELL)] 0]
 set skew_stage $::env(ECO_SKEW_STAGE)
-set skew_ratio $::env(ECO_SKEW_FAST_RATIO)
+# Latest arrival (SS, late) of the rising edge at each register clock pin,
+# with the clock that the path carries, and the latest of each clock.
+proc clock_pin_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL" || ![regexp {\(clock prop\)} [$path tag]] ||
+      ![regexp {^\d+ \S+ [v^]max (\S+) } [$path tag] -> clock]} {
+    return [list "" 0.0]
+  }
+  list $clock [expr {[$path arrival] * 1e12}]
+}
+set latest [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  lassign [clock_pin_arrival $pin] clock arrival
+  if {$clock ne "" && (![dict exists $latest $clock] || $arrival > [dict get $latest $clock])} {
+    dict set latest $clock $arrival
+  }
+}
+dict for {clock arrival} $latest {
+  puts [format "ECO skew: latest %s arrival %.1f ps" $clock $arrival]
+}
 set skew_margin $::env(ECO_SKEW_MARGIN)
 set skew_groups [dict create]
 proc worst_slack_of {pins property} {
@@ -188,9 +164,17 @@ foreach pin [all_registers -edge_triggered -data_pins] {
   set hold [worst_slack_of $pin slack_min]
   set need [expr {$skew_margin - $setup}]
   set delay [expr {ceil($need / $skew_stage) * $skew_stage}]
-  if {$launch < $delay + $skew_margin || $hold < $delay * $skew_ratio + $::env(ECO_HOLD_MARGIN)} {
-    puts [format "ECO skew: %s left to the repair (setup %.1f, launch %.1f, hold %.1f ps)" \
-      [get_full_name $inst] $setup $launch $hold]
+  lassign [clock_pin_arrival $clock_pin] clock arrival
+  set bound -1.0
+  if {$clock ne ""} {
+    set bound [dict get $latest $clock]
+    if {[dict exists $::env(ECO_INSERTION_CAPS) $clock]} {
+      set bound [expr {min($bound, [dict get $::env(ECO_INSERTION_CAPS) $clock])}]
+    }
+  }
+  if {$launch < $delay + $skew_margin || $hold < $delay + $::env(ECO_HOLD_MARGIN) || $arrival + $delay > $bound} {
+    puts [format "ECO skew: %s left to the repair (setup %.1f, launch %.1f, hold %.1f, clock %s at %.1f of %.1f ps)" \
+      [get_full_name $inst] $setup $launch $hold $clock $arrival $bound]
     continue
   }
   set net [get_full_name [get_nets -of_objects $clock_pin]]
@@ -230,119 +214,16 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5 -
 # repair_timing -hold can leave endpoints whose path it finds no room on
 # (working-memory read addresses in run flow-5, -21.5 ps at FF). Each gets
 # delay cells at its own pin while the setup slack there allows.
-set hold_cell [lindex [get_lib_cells */$::env(ECO_HOLD_CELL)] 0]
-set hold_count 0
-foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
-  set pin [$path_end pin]
-  set name [get_full_name $pin]
-  set iterm [sta::sta_to_db_pin $pin]
-  if {$iterm eq "NULL" || $iterm eq ""} {
-    continue
-  }
-  set box [$iterm getBBox]
-  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-  for {set stage 0} {$stage < $::env(ECO_HOLD_STAGES)} {incr stage} {
-    set hold [get_property $pin slack_min]
-    set setup [get_property $pin slack_max]
-    if {$hold >= $::env(ECO_HOLD_MARGIN) || $setup < $::env(ECO_HOLD_SETUP_RESERVE)} {
-      break
-    }
-    insert_buffer -buffer_cell $hold_cell -load_pins $pin -location $location \
-      -buffer_name eco_hold_$hold_count -net_name eco_hold_${hold_count}_net
-    incr hold_count
-  }
-  puts [format "ECO hold: %s now hold %s ps, setup %s ps" $name [get_property $pin slack_min] [get_property $pin slack_max]]
+proc setup_here {pin cells} {
+  get_property $pin slack_max
 }
+set hold_count [eco_delay_cells [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] \
+  setup_here $::env(ECO_HOLD_STAGES)]
 puts "ECO hold: $hold_count delay cells at endpoint pins"
 report_eco_slack "after repair"
 
-# Cells that the repair left alone are locked while the new and resized ones
-# are legalized, so that only those move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
-      [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# WIRES TO REDO
-# A net is routed again when one of its cells was added, moved or resized.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-    continue
-  }
-  if {[dict exists $before $name] &&
-      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-puts "ECO: [dict size $touched] nets to route again"
-
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-
-# INCREMENTAL GLOBAL ROUTE
-# A trial that sets ECO_STOP_AFTER_GLOBAL_ROUTE keeps an overflowing route,
-# prints the router's congestion table and ends here, since the incremental
-# route writes no congestion report.
-if {[env_var_equals ECO_STOP_AFTER_GLOBAL_ROUTE 1]} {
-  global_route -end_incremental -allow_congestion -verbose
-  write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
-  exit
-}
-# Trial eco-3 overflowed by one M3 track in one GCell between two capture
-# macros, which ends the incremental route with GRT-0116. The overflow is kept
-# and the detailed router takes it up; its violation count decides.
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-# With the other wires kept, the router stopped in its second pass on a pin of
-# a net that the repair had not touched ([ERROR DRT-1231] Pin
-# u_fft_engine.low_i[3]/D does not have access point, run flow-4). No cell
-# within 1 um of that flop was added, moved or resized by the repair, so the
-# router's own pin access, taken again with the kept wires in place, lost the
-# pin. The touched nets are routed with the other wires kept first, and only
-# when the router stops is every signal wire taken out and the whole block
-# routed again along the global routes.
-if {[dict size $touched]} {
-  set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-    -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1]
-  if {[catch {detailed_route {*}$route_args} message]} {
-    puts "ECO: the router stopped with the other wires kept ($message)"
-    set destroyed 0
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-      }
-    }
-    puts "ECO: wires of $destroyed signal nets taken out"
-    detailed_route {*}$route_args
-  }
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+source $::env(FLOW_DIR)/eco_route.tcl
 
 # RESULT
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT_ODB)
+orfs_write_sdc $::env(RESULTS_DIR)/[file rootname $::env(ECO_OUTPUT_ODB)].sdc

@@ -178,8 +178,18 @@ placement parasitics unless the record says otherwise. DRC counts are not given 
      - not routed
      - 123,314 instances after the resize step; tree at SS: core_clk 376.6, clk_h 383.3, clk_q 384.2 ps, skews up to 62.1 ps, crossings up to 53.0 ps
 
+   * - hold-1
+     - probe on the tree databases of flow-6 and of e48b461 (flow-7); hold session trial on release 1.0's routed database
+     - tree stage, read with one corner or both; ECO hold session routed
+     - -28.5 (flow-6 tree), -23.7 (e48b461 tree), slow corner alone
+     - 
+     - flow-6 tree: -1.3 at FF and +15.0 at SS one corner a session, -86.2 with both; e48b461 tree before any hold repair: -48.7 at FF, -50.9 at SS
+     - 
+     - not routed (probe)
+     - both-corner sessions time the divided clocks' source latency with the other corner's delays
+
 Records: ``flow-1_first_synthesis_and_placement.rst``, ``bench-1_yosys_read_simulation.rst``,
 ``flow-2_placement_with_scan.rst``, ``bench-2_function_group.rst``, ``flow-3_full_pass.rst``, ``flow-4_routed_to_gds.rst``,
 ``checks-1_own_check_faults.rst``, ``cts-1_tree_trials.rst``, ``flow-5_gated_clocks.rst``, ``eco-1_extracted_repair.rst``, ``release-1.rst``, ``eco-3_incremental_route.rst``, ``cts-2_regional_tree_trials.rst``,
-``flow-6_regional_clock_gates.rst``. The CI timing runs ci-1 to ci-4 are
+``flow-6_regional_clock_gates.rst``, ``hold-1_one_corner_sessions.rst``. The CI timing runs ci-1 to ci-4 are
 recorded in the README.

@@ -22,7 +22,7 @@ STAGES = [
                "flow/supplies.tcl", "flow/place_repair.tcl", "constraints/scan_ports.sdc"], ["PLACEMENT"], "3_place.odb"),
     ("cts", ["flow/cts_*.tcl", "flow/post_cts.tcl", "flow/gate_clocks.tcl"], ["CLOCK TREE"], "4_cts.odb"),
     ("route", ["flow/grt_pre.tcl", "flow/grt_repair.tcl"], ["GLOBAL ROUTE", "DETAILED ROUTE"], "5_3_fillcell.odb"),
-    ("eco", ["flow/eco.tcl", "flow/eco_extract.tcl"], ["ECO"], "5_route.odb"),
+    ("eco", ["flow/eco*.tcl", "scripts/timing_report.tcl"], ["ECO"], "5_route.odb"),
     ("final", ["flow/final_pre.tcl", "flow/layer_rc.tcl"], ["FINISH"], "6_final.gds"),
 ]
 

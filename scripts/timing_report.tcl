@@ -33,3 +33,21 @@ foreach corner $::env(CORNERS) {
   report_checks -path_delay min -group_path_count 1 -format end -corner $corner
 }
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -corner [lindex $::env(CORNERS) 0]
+
+# SETUP SLACK LIST
+# With CHECK_SETUP_FILE set, every endpoint whose setup slack at the first
+# corner is under CHECK_SETUP_BOUND ps is listed with it, for the ECO's hold
+# session at FF (flow/eco_hold.tcl), which cannot time SS itself.
+if {[info exists ::env(CHECK_SETUP_FILE)] && $::env(CHECK_SETUP_FILE) ne ""} {
+  set corner [lindex $::env(CORNERS) 0]
+  set handle [open $::env(CHECK_SETUP_FILE) w]
+  puts $handle "bound $::env(CHECK_SETUP_BOUND)"
+  set listed 0
+  foreach path_end [find_timing_paths -path_delay max -corner $corner -slack_max $::env(CHECK_SETUP_BOUND) \
+                      -group_path_count 200000 -endpoint_path_count 1] {
+    puts $handle [format "%s %.1f" [get_full_name [$path_end pin]] [get_property [$path_end pin] slack_max]]
+    incr listed
+  }
+  close $handle
+  puts "timing_report: $listed endpoints under $::env(CHECK_SETUP_BOUND) ps of setup at $corner in $::env(CHECK_SETUP_FILE)"
+}

@@ -1,0 +1,60 @@
+# HOLD AT FF
+# The second ECO session loads the fast corner alone, since with both corners
+# in one session the divided clocks take the slow corner's delays up to their
+# gate copies (flow/post_cts.tcl). It reads the database that flow/eco.tcl
+# routed, with that database's extracted parasitics, and gives every endpoint
+# whose hold at FF is under ECO_HOLD_MARGIN delay cells at its own pin. Setup
+# at SS cannot be timed here, so it comes from ECO_SETUP_FILE, which the slow
+# corner's timing report wrote from the same parasitics: each cell is taken to
+# cost ECO_HOLD_STAGE_SS of it, and an endpoint that the file does not list had
+# more than the file's bound.
+source $::env(FLOW_DIR)/eco_open.tcl
+
+set setup_file $::env(RESULTS_DIR)/$::env(ECO_SETUP_FILE)
+set handle [open $setup_file]
+set bound ""
+set ::setup_at_ss [dict create]
+while {[gets $handle line] >= 0} {
+  if {[regexp {^bound (\S+)$} $line -> value]} {
+    set bound $value
+  } elseif {[regexp {^(\S+) (-?[0-9.]+)$} $line -> name value]} {
+    dict set ::setup_at_ss $name $value
+  } else {
+    error "ECO hold: unparsed line in $setup_file: $line"
+  }
+}
+close $handle
+if {$bound eq ""} {
+  error "ECO hold: $setup_file gives no bound"
+}
+set ::setup_bound $bound
+puts "ECO hold: setup at SS of [dict size $::setup_at_ss] endpoints under $bound ps from $setup_file"
+
+proc setup_at_ss {pin cells} {
+  set name [get_full_name $pin]
+  set slack [expr {[dict exists $::setup_at_ss $name] ? [dict get $::setup_at_ss $name] : $::setup_bound}]
+  expr {$slack - $cells * $::env(ECO_HOLD_STAGE_SS)}
+}
+# A cell at one load pin unloads its driver, which speeds the driver's other
+# loads: in the trial on release 1.0's routed database, 309 endpoints each met
+# the margin and the worst hold then read -11.4 ps. Passes repeat while one
+# adds cells, at most three.
+set hold_count 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set path_ends [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) -group_path_count 5000 -endpoint_path_count 1]
+  puts "ECO hold: pass $pass, [llength $path_ends] endpoints under $::env(ECO_HOLD_MARGIN) ps at FF"
+  set added [eco_delay_cells $path_ends setup_at_ss $::env(ECO_FAST_HOLD_STAGES)]
+  incr hold_count $added
+  report_eco_slack "after hold pass $pass"
+  if {$added == 0} {
+    break
+  }
+}
+puts "ECO hold: $hold_count delay cells at endpoint pins"
+report_checks -path_delay min -group_path_count 1 -format end
+
+source $::env(FLOW_DIR)/eco_route.tcl
+
+# RESULT
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT_ODB)
+orfs_write_sdc $::env(RESULTS_DIR)/[file rootname $::env(ECO_OUTPUT_ODB)].sdc

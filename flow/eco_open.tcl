@@ -1,0 +1,100 @@
+# The opening of an ECO session, sourced by flow/eco.tcl and flow/eco_hold.tcl:
+# the database ECO_INPUT_ODB with its SDC ECO_INPUT_SDC, the project's SDC,
+# the routing reserve, the incremental global route begun, and the extracted
+# parasitics of ECO_INPUT_SPEF over the global-route estimate.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_INPUT_ODB) $::env(ECO_INPUT_SDC)
+
+# CONSTRAINTS AND PARASITICS
+# The SDC is read again with the tree built, so port budgets follow the tree.
+# Every net is first estimated from its global route and then takes its
+# extracted parasitics, each corner reading the SPEF in its own right, or the
+# fast corner keeps estimated hold. A net that the repair adds or changes is
+# estimated again from its new global route. Without the estimate, such nets
+# fell back to wire-load models (EST-0027) and the repair of run flow-5 saw
+# -10.8 ps where the routed result had -65.3 ps.
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# ROUTING RESOURCES
+# The incremental route works to the flow's layer reserve. The routed database
+# already carries it from the global route stage, and it is set again so that
+# the ECO does not rely on that.
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+
+remove_fillers
+global_route -start_incremental
+estimate_parasitics -global_routing
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_INPUT_SPEF)
+}
+
+proc report_eco_slack {label} {
+  foreach corner $::env(CORNERS) {
+    puts [format "ECO %s %s: setup %.1f ps, hold %.1f ps, setup TNS %.1f ps" $label $corner \
+      [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner] \
+      [sta::total_negative_slack -max -corner $corner]]
+  }
+}
+report_eco_slack before
+
+# CELLS BEFORE THE REPAIR
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# PLACER GRID
+# insert_buffer legalizes each new cell, which needs the detailed placer's
+# grid: without it the tool stopped on a division by zero in
+# dpl::Opendp::pointOffMacro. A placement pass over the legal database makes
+# the grid and moves nothing.
+detailed_placement
+
+
+# DELAY CELLS AT ENDPOINT PINS
+# Each endpoint of the path ends gets hold delay cells at its own pin, up to
+# `stages`, while its hold is under the margin and the setup slack that the
+# command `setup_of pin cells` gives for the cells already there keeps
+# ECO_HOLD_SETUP_RESERVE. Returns the number of cells. The endpoint pins are
+# taken from the path ends first, since a path end does not outlive a netlist
+# change (the session aborted on the fourth endpoint when the loop held them).
+proc eco_delay_cells {path_ends setup_of stages} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set hold_cell [lindex [get_lib_cells */$::env(ECO_HOLD_CELL)] 0]
+  set count 0
+  set pins [lmap path_end $path_ends {$path_end pin}]
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    for {set cells 0} {$cells < $stages} {incr cells} {
+      if {[get_property $pin slack_min] >= $::env(ECO_HOLD_MARGIN) ||
+          [$setup_of $pin $cells] < $::env(ECO_HOLD_SETUP_RESERVE)} {
+        break
+      }
+      insert_buffer -buffer_cell $hold_cell -load_pins $pin -location $location \
+        -buffer_name eco_hold_$::eco_hold_name -net_name eco_hold_${::eco_hold_name}_net
+      incr ::eco_hold_name
+      incr count
+    }
+    puts [format "ECO hold: %s now hold %s ps, setup %s ps with %d cells" [get_full_name $pin] \
+      [get_property $pin slack_min] [$setup_of $pin $cells] $cells]
+  }
+  return $count
+}
+# Cell names continue from those that an earlier session gave.
+set ::eco_hold_name 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^eco_hold_(\d+)$} [$inst getName] -> number] && $number >= $::eco_hold_name} {
+    set ::eco_hold_name [expr {$number + 1}]
+  }
+}
