@@ -3,7 +3,9 @@ load_design [file tail $::env(CHECK_ODB)] [file tail $::env(CHECK_SDC)]
 
 # The project's SDC is read again over the stage's copy, so that the scan
 # ports follow the stitched chains and port budgets follow a built tree.
-set tree [expr {[llength [get_cells -quiet -filter "ref_name =~ BUFx12f*" clkbuf_*]] > 0}]
+# The tree is built once the tree builder's buffers (clkbuf_*) stand; release
+# 1.0's were BUFx12f and release 1.1's are BUFx16f, so the size is not asked.
+set tree [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
 if {$tree} {
   set ::clock_tree_built 1
 }
