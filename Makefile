@@ -51,23 +51,23 @@ route: $(RESULTS)/4_cts.odb
 	$(ORFS) CORNERS=slow do-5_1_grt do-5_2_route do-5_3_fillcell
 
 # The ECO reads the routed database (5_3_fillcell.odb) and writes 5_route.odb,
-# which the final stage reads. Each session loads one corner (see route): the
-# first repairs at SS and routes, the second repairs hold at FF from the first's
-# extracted parasitics and the SS setup slack listed from them, and routes.
+# which the final stage reads. Each session loads one corner (see route). The
+# slow corner first lists the SS setup slack from the extracted parasitics; the
+# first session repairs hold at FF with the fast corner from them and that list,
+# and hands its nets over; the second repairs at SS with the slow corner and
+# routes the nets of both.
 eco: $(RESULTS)/5_3_fillcell.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 	  ECO_EXTRACT_ODB=5_3_fillcell.odb ECO_EXTRACT_SPEF=5_4_eco_before.spef
-	$(ORFS) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_INPUT_ODB=5_3_fillcell.odb ECO_INPUT_SDC=5_1_grt.sdc ECO_INPUT_SPEF=5_4_eco_before.spef \
-	  ECO_OUTPUT_ODB=5_4_eco_slow.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_slow \
-	  ECO_EXTRACT_ODB=5_4_eco_slow.odb ECO_EXTRACT_SPEF=5_4_eco_slow.spef
-	CHECK_ODB=5_4_eco_slow.odb CHECK_SDC=5_4_eco_slow.sdc CHECK_SPEF=$(RESULTS)/5_4_eco_slow.spef \
+	CHECK_ODB=5_3_fillcell.odb CHECK_SDC=5_1_grt.sdc CHECK_SPEF=$(RESULTS)/5_4_eco_before.spef \
 	  CHECK_SETUP_FILE=$(RESULTS)/5_4_eco_setup_ss.txt CHECK_SETUP_BOUND=300 \
-	  $(ORFS) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/scripts/timing_report.tcl RUN_LOG_NAME_STEM=5_4_eco_slow_report
+	  $(ORFS) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/scripts/timing_report.tcl RUN_LOG_NAME_STEM=5_4_eco_before_report
 	$(ORFS) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold \
-	  ECO_INPUT_ODB=5_4_eco_slow.odb ECO_INPUT_SDC=5_4_eco_slow.sdc ECO_INPUT_SPEF=5_4_eco_slow.spef \
-	  ECO_SETUP_FILE=5_4_eco_setup_ss.txt ECO_OUTPUT_ODB=5_route.odb
+	  ECO_INPUT_ODB=5_3_fillcell.odb ECO_INPUT_SDC=5_1_grt.sdc ECO_INPUT_SPEF=5_4_eco_before.spef \
+	  ECO_SETUP_FILE=5_4_eco_setup_ss.txt ECO_HANDED_NETS=5_4_eco_hold_nets.txt ECO_OUTPUT_ODB=5_4_eco_hold.odb
+	$(ORFS) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_INPUT_ODB=5_4_eco_hold.odb ECO_INPUT_SDC=5_4_eco_hold.sdc ECO_INPUT_SPEF=5_4_eco_before.spef \
+	  ECO_HANDED_NETS=5_4_eco_hold_nets.txt ECO_OUTPUT_ODB=5_route.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_after \
 	  ECO_EXTRACT_ODB=5_route.odb ECO_EXTRACT_SPEF=5_4_eco_after.spef
 	for corners in slow fast; do \

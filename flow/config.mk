@@ -117,14 +117,17 @@ export ECO_HOLD_MARGIN        = 10
 export ECO_SLEW_MARGIN        = 4
 export ECO_HOLD_CELL          = BUFx2_ASAP7_75t_R
 export ECO_HOLD_STAGES        = 4
-# Hold at FF is repaired in a session of its own with delay cells at the endpoint pins (flow/eco_hold.tcl), from the SS
-# setup slack that the slow corner's report lists (the Makefile's eco target). In the tree stage's paths of run flow-6 a
+# Hold at FF is repaired first, in a session of its own with delay cells at the endpoint pins (flow/eco_hold.tcl), from
+# the SS setup slack that the slow corner's report lists (the Makefile's eco target). In the tree stage's paths of run flow-6 a
 # BUFx2_ASAP7_75t_R hold cell took 12.0 to 16.3 ps at FF and 26.2 to 41.1 ps early at SS (record hold-1), so each cell is
 # counted at 32 ps of SS setup and an endpoint takes at most six.
 export ECO_FAST_HOLD_STAGES   = 6
 export ECO_HOLD_STAGE_SS      = 32
 export ECO_HOLD_SETUP_RESERVE = 40
 export ECO_ROUTE_ITERATIONS   = 64
+# A router stop on a pin without access (DRT-1231) frees that pin's cell and routes again, this many times, before the
+# whole block is routed again (flow/eco_route.tcl).
+export ECO_ROUTE_RETRIES      = 3
 
 # Trial switch: 1 ends the ECO after the incremental global route, keeping any overflow and printing the router's table.
 export ECO_STOP_AFTER_GLOBAL_ROUTE ?= 0

@@ -1,13 +1,16 @@
 # HOLD AT FF
-# The second ECO session loads the fast corner alone, since with both corners
+# The ECO's first session loads the fast corner alone, since with both corners
 # in one session the divided clocks take the slow corner's delays up to their
-# gate copies (flow/post_cts.tcl). It reads the database that flow/eco.tcl
-# routed, with that database's extracted parasitics, and gives every endpoint
-# whose hold at FF is under ECO_HOLD_MARGIN delay cells at its own pin. Setup
-# at SS cannot be timed here, so it comes from ECO_SETUP_FILE, which the slow
-# corner's timing report wrote from the same parasitics: each cell is taken to
-# cost ECO_HOLD_STAGE_SS of it, and an endpoint that the file does not list had
-# more than the file's bound.
+# gate copies (flow/post_cts.tcl). It reads the routed database with its
+# extracted parasitics and gives every endpoint whose hold at FF is under
+# ECO_HOLD_MARGIN delay cells at its own pin. Setup at SS cannot be timed here,
+# so it comes from ECO_SETUP_FILE, which the slow corner's timing report wrote
+# from the same parasitics: each cell is taken to cost ECO_HOLD_STAGE_SS of it,
+# and an endpoint that the file does not list had more than the file's bound.
+# The session legalizes the cells and takes out the wires of the nets they
+# touch, lists those nets in ECO_HANDED_NETS and writes its database unrouted
+# there; flow/eco.tcl, with the slow corner, repairs the rest and routes both
+# sessions' nets in one detailed route.
 source $::env(FLOW_DIR)/eco_open.tcl
 
 set setup_file $::env(RESULTS_DIR)/$::env(ECO_SETUP_FILE)
@@ -53,7 +56,13 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 puts "ECO hold: $hold_count delay cells at endpoint pins"
 report_checks -path_delay min -group_path_count 1 -format end
 
-source $::env(FLOW_DIR)/eco_route.tcl
+source $::env(FLOW_DIR)/eco_legalize.tcl
+set handle [open $::env(RESULTS_DIR)/$::env(ECO_HANDED_NETS) w]
+foreach name [dict keys $touched] {
+  puts $handle $name
+}
+close $handle
+puts "ECO hold: [dict size $touched] nets handed to the routing session in $::env(ECO_HANDED_NETS)"
 
 # RESULT
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT_ODB)

@@ -1,4 +1,4 @@
-# The opening of an ECO session, sourced by flow/eco.tcl and flow/eco_hold.tcl:
+# The opening of an ECO session, sourced by flow/eco_hold.tcl and flow/eco.tcl:
 # the database ECO_INPUT_ODB with its SDC ECO_INPUT_SDC, the project's SDC,
 # the routing reserve, the incremental global route begun, and the extracted
 # parasitics of ECO_INPUT_SPEF over the global-route estimate.

@@ -1,51 +1,6 @@
-# The end of an ECO session, sourced by flow/eco.tcl and flow/eco_hold.tcl:
-# the new and resized cells legalized, the nets they touch routed again, fill
-# and supplies. The opening set `before`; the caller writes the result.
-# Cells that the repair left alone are locked while the new and resized ones
-# are legalized, so that only those move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
-      [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# WIRES TO REDO
-# A net is routed again when one of its cells was added, moved or resized.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-    continue
-  }
-  if {[dict exists $before $name] &&
-      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-puts "ECO: [dict size $touched] nets to route again"
-
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-
+# The end of the ECO's routing session, sourced by flow/eco.tcl after
+# flow/eco_legalize.tcl: the touched nets routed again, fill and supplies; the
+# caller writes the result.
 # INCREMENTAL GLOBAL ROUTE
 # A trial that sets ECO_STOP_AFTER_GLOBAL_ROUTE keeps an overflowing route,
 # prints the router's congestion table and ends here, since the incremental
@@ -60,19 +15,50 @@ if {[env_var_equals ECO_STOP_AFTER_GLOBAL_ROUTE 1]} {
 # and the detailed router takes it up; its violation count decides.
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# With the other wires kept, the router stopped in its second pass on a pin of
-# a net that the repair had not touched ([ERROR DRT-1231] Pin
-# u_fft_engine.low_i[3]/D does not have access point, run flow-4). No cell
-# within 1 um of that flop was added, moved or resized by the repair, so the
-# router's own pin access, taken again with the kept wires in place, lost the
-# pin. The touched nets are routed with the other wires kept first, and only
-# when the router stops is every signal wire taken out and the whole block
-# routed again along the global routes.
+# With the other wires kept, the router can stop in a later pass on a pin of a
+# net that the repair had not touched ([ERROR DRT-1231] Pin
+# u_fft_engine.low_i[3]/D does not have access point in run flow-4;
+# u_fft_engine.partial_ic[0][42]/SE in the third pass of run flow-7, after 27
+# minutes). The router's output is kept in a file, and each pin that it names
+# gets the wires of every net of its cell taken out before the router runs
+# again, at most ECO_ROUTE_RETRIES times. Only then is every signal wire taken
+# out and the whole block routed again along the global routes (98.5 minutes at
+# 12 threads in run flow-7's route stage).
 if {[dict size $touched]} {
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
     -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1]
-  if {[catch {detailed_route {*}$route_args} message]} {
+  set routed 0
+  for {set attempt 0} {$attempt <= $::env(ECO_ROUTE_RETRIES)} {incr attempt} {
+    set output $::env(LOG_DIR)/5_4_eco_route_$attempt.log
+    if {![catch {tee -file $output [list detailed_route {*}$route_args]} message]} {
+      set routed 1
+      break
+    }
+    set handle [open $output]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
+    close $handle
     puts "ECO: the router stopped with the other wires kept ($message)"
+    if {![llength $pins]} {
+      break
+    }
+    set freed 0
+    foreach {match pin} $pins {
+      set inst [$block findInst [regsub {/[^/]+$} $pin ""]]
+      if {$inst eq "NULL"} {
+        puts "ECO: no cell for $pin"
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr freed
+        }
+      }
+    }
+    puts "ECO: wires of $freed nets at [expr {[llength $pins] / 2}] pins without access taken out, routing again"
+  }
+  if {!$routed} {
     set destroyed 0
     foreach net [$block getNets] {
       if {![$net isSpecial] && [$net getWire] ne "NULL"} {
