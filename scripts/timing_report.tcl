@@ -45,9 +45,12 @@ if {[info exists ::env(CHECK_SETUP_FILE)] && $::env(CHECK_SETUP_FILE) ne ""} {
   set handle [open $::env(CHECK_SETUP_FILE) w]
   puts $handle "bound $::env(CHECK_SETUP_BOUND)"
   set listed 0
-  foreach path_end [find_timing_paths -path_delay max -corner $corner -slack_max $::env(CHECK_SETUP_BOUND) \
-                      -group_path_count 200000 -endpoint_path_count 1] {
-    puts $handle [format "%s %.1f" [get_full_name [$path_end pin]] [get_property [$path_end pin] slack_max]]
+  # The pins are taken from the path ends first: a slack query searches again
+  # and leaves the path ends behind (the session crashed on them).
+  set pins [lmap path_end [find_timing_paths -path_delay max -corner $corner -slack_max $::env(CHECK_SETUP_BOUND) \
+                             -group_path_count 200000 -endpoint_path_count 1] {$path_end pin}]
+  foreach pin $pins {
+    puts $handle [format "%s %.1f" [get_full_name $pin] [get_property $pin slack_max]]
     incr listed
   }
   close $handle
