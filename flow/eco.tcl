@@ -4,30 +4,9 @@
 # database of the first session (flow/eco_hold.tcl, hold at FF), repairs slew,
 # setup and hold at SS, and routes its own nets and those that the first
 # session handed over.
+set ::eco_take_handed_nets 1
 source $::env(FLOW_DIR)/eco_open.tcl
 
-# HANDED NETS
-# The first session took out these nets' wires before this session's
-# incremental global route began, so each is disconnected from one of its pins
-# and connected again, which the global router takes as a change.
-set handle [open $::env(RESULTS_DIR)/$::env(ECO_HANDED_NETS)]
-set ::eco_handed_nets [lsearch -all -inline -not -exact [split [read $handle] "\n"] ""]
-close $handle
-set marked 0
-foreach name $::eco_handed_nets {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "ECO: handed net $name is not in the database"
-  }
-  set iterms [$net getITerms]
-  if {[llength $iterms]} {
-    set iterm [lindex $iterms 0]
-    $iterm disconnect
-    $iterm connect $net
-    incr marked
-  }
-}
-puts "ECO: $marked nets handed over by the hold session"
 
 # CLOCK SLEW
 # Some tree wires run far on M2 to M4 to the next buffer (clknet_4_10__leaf_cpri_clk reaches a leaf buffer about 250 um
