@@ -27,33 +27,21 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
 remove_fillers
-global_route -start_incremental
 if {[info exists ::eco_take_handed_nets]} {
   # HANDED NETS
-  # The routing session (flow/eco.tcl) takes the nets whose wires the hold
-  # session took out before this session's incremental global route began. Each
-  # is disconnected from one of its pins and connected again, which the global
-  # router takes as a change, before any parasitics are estimated (done after the
-  # estimate, the resizer stopped on EST-0104, inconsistent parasitics state).
+  # The routing session (flow/eco.tcl) also routes the nets whose wires the
+  # hold session took out. They have no global route, so the whole block is
+  # routed globally first, as the route stage does, and the incremental route
+  # starts from there. Marking them as changed for the incremental route
+  # instead left them unrouted for the estimate (EST-0026) and stopped the
+  # resizer's first parasitic update (GRT-0183, then EST-0104).
   set handle [open $::env(RESULTS_DIR)/$::env(ECO_HANDED_NETS)]
   set ::eco_handed_nets [lsearch -all -inline -not -exact [split [read $handle] "\n"] ""]
   close $handle
-  set marked 0
-  foreach name $::eco_handed_nets {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net eq "NULL"} {
-      error "ECO: handed net $name is not in the database"
-    }
-    set iterms [$net getITerms]
-    if {[llength $iterms]} {
-      set iterm [lindex $iterms 0]
-      $iterm disconnect
-      $iterm connect $net
-      incr marked
-    }
-  }
-  puts "ECO: $marked nets handed over by the hold session"
+  puts "ECO: [llength $::eco_handed_nets] nets handed over by the hold session"
+  global_route -congestion_iterations 30 -allow_congestion -verbose
 }
+global_route -start_incremental
 estimate_parasitics -global_routing
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_INPUT_SPEF)
