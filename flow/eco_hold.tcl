@@ -8,8 +8,8 @@
 # from the same parasitics: each cell is taken to cost ECO_HOLD_STAGE_SS of it,
 # and an endpoint that the file does not list had more than the file's bound.
 # The session legalizes the cells and takes out the wires of the nets they
-# touch, lists those nets in ECO_HANDED_NETS and writes its database unrouted
-# there; flow/eco.tcl, with the slow corner, repairs the rest and routes both
+# touch, routes them globally, lists them in ECO_HANDED_NETS and writes its
+# database without their wires; flow/eco.tcl, with the slow corner, repairs the rest and routes both
 # sessions' nets in one detailed route.
 source $::env(FLOW_DIR)/eco_open.tcl
 
@@ -63,6 +63,9 @@ foreach name [dict keys $touched] {
 }
 close $handle
 puts "ECO hold: [dict size $touched] nets handed to the routing session in $::env(ECO_HANDED_NETS)"
+# The incremental global route that the opening began routes them, and their
+# guides go with the database to the routing session.
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_hold.rpt
 
 # RESULT
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT_ODB)

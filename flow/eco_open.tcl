@@ -30,16 +30,15 @@ remove_fillers
 if {[info exists ::eco_take_handed_nets]} {
   # HANDED NETS
   # The routing session (flow/eco.tcl) also routes the nets whose wires the
-  # hold session took out. They have no global route, so the whole block is
-  # routed globally first, as the route stage does, and the incremental route
-  # starts from there. Marking them as changed for the incremental route
-  # instead left them unrouted for the estimate (EST-0026) and stopped the
-  # resizer's first parasitic update (GRT-0183, then EST-0104).
+  # hold session took out. That session routed them globally, so their guides
+  # stand in the database. A whole-block global route here routed only the
+  # nets without guides and left the split nets' old guides, on which the
+  # resizer stopped (RSZ-0074); marking them as changed for the incremental
+  # route left them unrouted (EST-0026, then GRT-0183 and EST-0104).
   set handle [open $::env(RESULTS_DIR)/$::env(ECO_HANDED_NETS)]
   set ::eco_handed_nets [lsearch -all -inline -not -exact [split [read $handle] "\n"] ""]
   close $handle
   puts "ECO: [llength $::eco_handed_nets] nets handed over by the hold session"
-  global_route -congestion_iterations 30 -allow_congestion -verbose
 }
 global_route -start_incremental
 estimate_parasitics -global_routing
