@@ -188,8 +188,18 @@ placement parasitics unless the record says otherwise. DRC counts are not given 
      - not routed (probe)
      - both-corner sessions time the divided clocks' source latency with the other corner's delays
 
+   * - flow-7
+     - 28e1477 RTL and placement (flow-6's), e48b461 tree and route, 20b10ff to e22ff38 ECO
+     - ECO routing session (four ECO attempts, the stops fixed)
+     - -74.6 after the global-route repair; -92.8 routed and extracted; -19.3 after the ECO's setup repair
+     - -28.5 after the ECO's setup repair
+     - FF -54.6 routed and extracted, -17.3 after the ECO's hold session (3,568 delay cells)
+     - none
+     - 0 after the route stage
+     - tree stage core_clk 377.1, clk_h 384.9, clk_q 383.7 ps; routed core_clk 414.7, clk_h 409.3, clk_q 415.9 ps
+
 Records: ``flow-1_first_synthesis_and_placement.rst``, ``bench-1_yosys_read_simulation.rst``,
 ``flow-2_placement_with_scan.rst``, ``bench-2_function_group.rst``, ``flow-3_full_pass.rst``, ``flow-4_routed_to_gds.rst``,
 ``checks-1_own_check_faults.rst``, ``cts-1_tree_trials.rst``, ``flow-5_gated_clocks.rst``, ``eco-1_extracted_repair.rst``, ``release-1.rst``, ``eco-3_incremental_route.rst``, ``cts-2_regional_tree_trials.rst``,
-``flow-6_regional_clock_gates.rst``, ``hold-1_one_corner_sessions.rst``. The CI timing runs ci-1 to ci-4 are
+``flow-6_regional_clock_gates.rst``, ``hold-1_one_corner_sessions.rst``, ``flow-7_one_corner_repair.rst``. The CI timing runs ci-1 to ci-5 are
 recorded in the README.

@@ -8,11 +8,14 @@ on the reference-signal symbols by a least-squares slope and tracked by a second
 ASAP7 at a 1.0 GHz core clock with on-block 500 MHz and 250 MHz divided clocks, with 21 SRAM macros.
 
 **Release 1.1 is in progress and not signed off.** The RTL fixes of its two worst paths, the moved asynchronous clock pins,
-the buffered `scan_en` and the regional clock structure (gate copies on a balanced core_clk distribution) are in place and
-run through the tree stage and the global route (runs/flow-6_regional_clock_gates.rst,
-runs/cts-2_regional_tree_trials.rst). The tree misses the latency that the specification keeps under the core_clk cap, so
-no detailed route was started. Release 1.0 below
-is the last routed release.
+the buffered `scan_en` and the regional clock structure (gate copies on a balanced core_clk distribution) are in place.
+Run flow-7 took the structure through detailed routing (0 violations) and into the ECO (runs/flow-7_one_corner_repair.rst).
+On the way it found why flow-6's hold repair did not converge: with both corners loaded in one session, OpenSTA times
+the divided clocks' path up to their gate copies with the other corner's delays, so the flow repaired hold misses that
+signoff, one corner a session, does not have (runs/hold-1_one_corner_sessions.rst). Every repair session now loads one
+corner. The core_clk latency misses its cap (414.7 ps at SS in the extracted routed database against 350 ps), and
+setup at SS misses by 19.3 ps in one sum of the transform after the ECO's repair. Release 1.0 below is the last release
+that went through `make signoff`.
 
 **Release 1.0 (commit dbaa2e9) is not signed off.** Its `make signoff` gave SIGNOFF OPEN: 26 checks pass, and slack
 (setup at SS -19.1 ps, hold at FF -2.4 ps) and electrical (13 data pins over 320 ps of slew at SS, 15 at FF) fail only on
@@ -45,31 +48,34 @@ central tap still stands on the working-memory macros there; commit 363aa76 move
 | Synthesized netlist against the changed RTL | pass | signoff rtl 7 of 7 in 992 s (one of 48,123 compare points rests on 20,000 random cycles, `u_drift_estimator.sequence_phase_next[0]`, as before) | `signoff run --only rtl -D stage=1_synth` on run flow-6's netlist |
 | Asynchronous clock pins | cpri_clk below the west strip, pkt_clk at the east end of the south edge | x 16.5 and 329.5 um; own floorplan check passes and catches both moved back | flow-6 floorplan, own-check faults |
 | `scan_en` at placement | buffered before the placement repair | 1,474 buffers, at most 13 loads each | flow-6 placement |
-| Regional taps | within 10 ps | 14.2 ps apart (166.0 to 180.2 ps) in flow-6; 3.3 ps (178.7 to 182.0 ps) with the padding and the central tap of commits 706a1f6 and 363aa76 | flow-6 tree stage; cts-2 trial 10 |
-| Latest register arrival, tree stage | at most 330 ps at SS with the derate | core_clk 376.6 ps (**over** the 350 ps cap), clk_h 383.3, clk_q 384.2 ps (cap 420) | flow-6 tree stage |
-| Skew within a domain and on crossings, tree stage | 80 ps | within a domain 37.8 to 62.1 ps at SS and 35.4 to 47.6 ps at FF; crossings 9.1 to 53.0 ps; 12 core_clk, 15 cpri_clk and 2 pkt_clk tree pins over the 80 ps clock slew | flow-6 tree stage, own clock-tree check without SPEF |
-| Global route of the new structure | no overflow, setup and hold repaired | no overflow, 1,409,509 um; setup -44.4 ps at SS after the repair (3 endpoints, `u_fft_engine.rotate_i_high`), the capture mux and the rotation sums met; hold repair stopped at -68.7 ps at FF as not converging (2,436 scan inputs at the start, -114.9 ps) | flow-6 global route |
+| Regional taps | within 10 ps | 3.5 ps apart (178.4 to 181.9 ps) at the tree stage | flow-7 tree stage |
+| Latest register arrival | at most 330 ps at SS with the derate before detailed routing, caps 350 (core_clk) and 420 ps | tree stage (placement estimate): core_clk 377.1 ps (**over** the cap), clk_h 384.9, clk_q 383.7 ps; extracted routed database, as the ECO reads it: core_clk 414.7 ps (**over**), clk_h 409.3, clk_q 415.9 ps | flow-7 tree stage, own clock-tree check; flow-7 ECO |
+| Skew within a domain and on crossings, tree stage | 80 ps | within a domain 37.8 to 62.1 ps at SS; crossings 9.1 to 53.7 ps; 9 core_clk, 15 cpri_clk and 2 pkt_clk tree pins over the 80 ps clock slew before the ECO's 16 clock repeaters | flow-7 tree stage, own clock-tree check without SPEF |
+| Hold repair one corner a session | signoff's view of hold | tree database of flow-6: -1.3 ps at FF with the fast corner alone, -86.2 ps with both corners loaded | hold-1 |
+| Global route of the new structure | no overflow, setup and hold repaired | no overflow, 1,390,558 um; slow corner alone: setup -311.1 to -74.6 ps (`u_capture_memory.read_top[28]`), hold -73.7 to +8.3 ps with 346 buffers (flow-6, both corners: 2,100 buffers and no convergence) | flow-7 global route |
+| Detailed route | no violation | 0 violations after the route stage's passes, 1,171,102 um, 98.5 minutes on 12 threads, 33.5 GB | flow-7 route |
+| ECO, hold at FF (fast corner alone) | 10 ps | -54.6 ps on 2,312 endpoints before, -17.3 ps after 3,568 delay cells in three passes; 70 endpoints keep a miss where the SS setup list leaves no room | flow-7 ECO |
+| ECO, setup at SS (slow corner alone) | met with 30 ps | -92.8 ps before, -19.3 ps after the repair (`u_fft_engine.rotate_i_high[23]`, TNS -28.5 ps); the clock delay at its capture flop is refused, since core_clk is over its cap | flow-7 ECO |
 | ECO incremental route | no stop on a single overflow | cause of eco-2's GRT-0116 found (one M3 track over between two capture macros, reserve already in place); the ECO now leaves it to the detailed router | eco-3 |
-| CI | about 20 minutes | 7 of 7 in 1,968 s (ci-3, commit c679d1c, beside two tree trials) and in 1,873 s (ci-4, commit 0960e8e, beside a global route), each on a clean clone with an empty HOME and `CI_CORES=6` | ci-3, ci-4 |
+| CI | about 20 minutes | 7 of 7 in 1,968 s (ci-3, commit c679d1c, beside two tree trials) and in 1,873 s (ci-4, commit 0960e8e, beside a global route), each on a clean clone with an empty HOME and `CI_CORES=6`; 7 of 7 in 3,698 s with `CI_CORES=3` beside run flow-7's detailed route (ci-5, commit 20b10ff) | ci-3, ci-4, ci-5 |
 
 Open for release 1.1:
 
-* The latest core_clk register arrival at the tree stage is 377.1 ps at SS against the 350 ps cap (trial 10), because the
-  builder leaves a few leaf buffers of four local trees 40 to 60 ps behind the rest and the balancing takes every tree to
-  them. Four attempts are recorded (trials 8 to 11 of cts-2); none reached the 330 ps that detailed routing waits for.
-* At global route, 2,436 scan inputs of clk_q registers miss hold at FF by up to 114.9 ps, and the hold repair stalled at
-  -68.7 ps. The chains cross region boundaries, and branches balanced at SS with delay cells are not balanced at FF (the
-  worst pair is 48 ps apart at FF at the tree stage); stitching the chains within regions was not tried.
-* Setup at SS misses by 44.4 ps at global route in `u_fft_engine.rotate_i_high`, a digit sum of the transform's rotation.
-* 9 core_clk tree pins (the first distribution buffer of one region, in the channel between working-memory macros), 15
-  cpri_clk and 2 pkt_clk pins read over 80 ps of clock slew at the tree stage.
-* CI takes 31 to 33 minutes beside other runs (ci-3, ci-4) and 27 minutes alone (ci-2), over the 20 aimed at.
-* The ECO's clock delay at capture flops is still bounded only by launch slack and hold at FF, not by the insertion caps
-  and skew limits.
+* The latest core_clk register arrival is over the 350 ps cap: 377.1 ps at SS at the tree stage (placement estimate,
+  clock wires on M5) and 414.7 ps in the extracted routed database. The builder leaves a few leaf buffers of four local
+  trees 40 to 60 ps behind the rest and the balancing takes every tree to them; the local trees on M2 to M4 come out
+  about 38 ps slower once routed than the tree stage estimates. Four attempts at the tree stage are recorded (trials 8
+  to 11 of cts-2); the release goes on from flow-7's routed database with this miss.
+* Setup at SS misses by 19.3 ps after the ECO's repair at `u_fft_engine.rotate_i_high[23]`, the carry of the 26-bit
+  three-operand sum `ic_high + qs_high + rounding`. Moving the rounding term into the stage before would leave a
+  two-operand add there; it was not tried, since it changes the RTL and every check on it.
+* Hold at FF: 70 endpoints keep up to -17.3 ps after the ECO's hold session, where the SS setup slack leaves no room
+  for a delay cell (`u_fft_engine.qs_low`, `rotate_i_low`, capture read flops); their launch and capture clocks differ
+  by more at one corner than at the other.
+* The ECO's routing session, and with it the final stage, `make signoff`, the views and the clock power by domain of
+  the new structure, were not finished when this was written (run flow-7).
+* CI takes 25 to 33 minutes (1,480 s in the CI run of commit f3e4fff; ci-3 and ci-4 beside other runs), over the 20 aimed at.
 * The cell count, the scan chain split and the surviving mutants of release 1.0 (below) stay as they are.
-
-Not done for release 1.1: detailed routing of the new structure, the ECO with its new hold and slew margins,
-the final stage, `make signoff`, the views, the clock power by domain, and the layout pictures of the new tree.
 
 ### Release 1.0
 
