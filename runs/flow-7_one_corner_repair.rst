@@ -117,5 +117,15 @@ arrives at 369.6 ps, over core_clk's 350 ps cap. The latest arrivals that the EC
 database are 414.7 ps on core_clk, 409.3 on clk_h and 415.9 on clk_q; the own clock-tree check of the tree stage's
 database (placement estimate, clock wires on M5) read 377.1, 384.9 and 383.7 ps.
 
-The detailed route of the 6,235 nets, with the other wires kept, was in its second pass (11,500 violations after the
-first) when this record was written.
+The detailed route of the 6,235 nets, with the other wires kept, left 11,500 violations after its first pass and 1,102
+after its second, and stopped in its third, 54 minutes in, on the same pin as in attempt 1:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_fft_engine.partial_ic\[0\]\[42\]$_DFF_P_/SE does not have access point
+   ECO: the router stopped with the other wires kept (DRT-1231)
+   ECO: wires of 5 nets at 1 pins without access taken out, routing again
+
+The pin is a scan enable of a datapath flop that neither session touched. The router takes pin access for the cells
+on the nets it has to route, and a later pass that rips up a kept net of another cell finds no access point there.
+The retry routes again from the start with that cell's five nets freed. It was running when this record was written.
