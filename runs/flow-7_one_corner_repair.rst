@@ -118,7 +118,7 @@ database are 414.7 ps on core_clk, 409.3 on clk_h and 415.9 on clk_q; the own cl
 database (placement estimate, clock wires on M5) read 377.1, 384.9 and 383.7 ps.
 
 The detailed route of the 6,235 nets, with the other wires kept, left 11,500 violations after its first pass and 1,102
-after its second, and stopped in its third, 54 minutes in, on the same pin as in attempt 1:
+after its second, and stopped in its third, about 50 minutes in, on the same pin as in attempt 1:
 
 .. code-block:: text
 
