@@ -687,6 +687,20 @@ Clock tree
    brought to the common target by delay cells, so a small copy costs no skew, and each copy adds one ICG clock pin at
    1 GHz.
 
+Clock power
+   The divided clocks exist to keep the clock network's power within the port's budget: a register on clk_q sees a
+   quarter of core_clk's clock edges, and so does every buffer of its tree below the gate. In release 1.0 signoff's
+   power check on the functional workload at TT gives the clock network, every cell whose output carries a clock,
+   8.45 mW of the block's 146.9 mW: 4.71 mW on the core_clk tree, 1.84 mW on clk_h, 1.22 mW on clk_q, 0.47 mW on cpri_clk
+   and 0.21 mW on pkt_clk (release run, ``make integration-figures``; integration notes, Power). The new structure adds
+   1 GHz load ahead of the gates: the distribution to every region, and one ICG clock pin for each gate (21 in all,
+   the originals included: 8 for clk_h, 9 for clk_q and 4 for the transform datapath, tree stage of run flow-7). It
+   keeps every tree below a gate at its divided rate, which is why the gates are copied per region instead of the
+   divided domains being clocked by core_clk with enables, which would run every divided-domain register's clock pin
+   and its tree at 1 GHz. A copy is made for a group of 20 sinks or more, so that a region's divided sinks
+   do not hang on a 1 GHz branch of another region. The clock power of the new structure has not been measured: run
+   flow-7 did not reach signoff's power check.
+
 Insertion and skew
    The caps are 350 ps on core_clk and 420 ps on the divided clocks at SS, with the 5% late derate, and the skew limit is
    80 ps within each domain and between the earliest and latest sink of every crossing among core_clk, clk_h and clk_q.
