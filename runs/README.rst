@@ -190,7 +190,7 @@ placement parasitics unless the record says otherwise. DRC counts are not given 
 
    * - flow-7
      - 28e1477 RTL and placement (flow-6's), e48b461 tree and route, 20b10ff to e22ff38 ECO
-     - ECO routing session (four ECO attempts, the stops fixed)
+     - ECO routing session; its detailed route stopped twice on DRT-1231 and was ended
      - -74.6 after the global-route repair; -92.8 routed and extracted; -19.3 after the ECO's setup repair
      - -28.5 after the ECO's setup repair
      - FF -54.6 routed and extracted, -17.3 after the ECO's hold session (3,568 delay cells)

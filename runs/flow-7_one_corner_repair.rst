@@ -1,7 +1,8 @@
 flow-7: the regional clock structure routed, with hold repaired one corner a session
 =====================================================================================
 
-Run flow-7 takes release 1.1's clock structure through detailed routing and the ECO. It
+Run flow-7 took release 1.1's clock structure through detailed routing and into the ECO, whose detailed route did
+not finish. It
 started from flow-6's placed database (synthesis, floorplan and placement kept by their keys) with the tree stage of
 commit e48b461, which repairs setup only, and the global route stage with the slow corner alone (record hold-1). The ECO
 and final stages are those of commits 20b10ff and 830bb3c. Every stage ran through ``python3 scripts/stages.py --cores
@@ -24,10 +25,11 @@ and final stages are those of commits 20b10ff and 830bb3c. Every stage ran throu
      - 98.5
      - 38,460, 5,324, 3,545 ... 0 violations; 1,171,102 um; 33.5 GB at 12 threads
    * - ECO
-     - see below
-     - four attempts; hold session 3,568 delay cells; routing session 6,235 nets
+     - not finished
+     - four attempts; hold session 3,568 delay cells; routing session 6,235 nets, its detailed route stopped twice on
+       DRT-1231 (about 50 and 55 minutes) and was then ended
    * - final
-     - not run yet
+     - not run
      - 
 
 Global route, slow corner alone
@@ -128,4 +130,20 @@ after its second, and stopped in its third, about 50 minutes in, on the same pin
 
 The pin is a scan enable of a datapath flop that neither session touched. The router takes pin access for the cells
 on the nets it has to route, and a later pass that rips up a kept net of another cell finds no access point there.
-The retry routes again from the start with that cell's five nets freed. It was running when this record was written.
+The retry routed again from the start with that cell's five nets freed: 12,558 violations after the first pass and
+2,131 after the second, and it stopped in the third on another untouched pin:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_fft_engine.cosine3\[1\]$_DFF_P_/SI does not have access point
+   ECO: wires of 5 nets at 1 pins without access taken out, routing again
+
+The second retry was stopped after its pin access, since it could not reach the final stage and sign-off in the time
+left. Each stop comes in the third pass, whose rip-up reaches kept nets, at a pin that the routed database gives a
+preferred access point (``u_fft_engine.partial_ic[0][42]/SE`` has one in ``5_3_fillcell.odb``, read back with
+``getPrefAccessPoints``), so freeing one cell at a time does not converge. The next step is either the stage's own
+fallback, the whole block routed again along its global routes (98.5 minutes in the route stage), taken at the first
+stop, or a route of the touched nets that stops before the third pass and a second call that starts from its wires.
+
+Not reached in run flow-7: the ECO's routed database, the final stage, ``make signoff``, the views and the clock power
+of the new structure.

@@ -9,7 +9,8 @@ ASAP7 at a 1.0 GHz core clock with on-block 500 MHz and 250 MHz divided clocks, 
 
 **Release 1.1 is in progress and not signed off.** The RTL fixes of its two worst paths, the moved asynchronous clock pins,
 the buffered `scan_en` and the regional clock structure (gate copies on a balanced core_clk distribution) are in place.
-Run flow-7 took the structure through detailed routing (0 violations) and into the ECO (runs/flow-7_one_corner_repair.rst).
+Run flow-7 took the structure through detailed routing (0 violations) and into the ECO, whose detailed route stopped
+twice on a pin without access and did not finish (runs/flow-7_one_corner_repair.rst).
 On the way it found why flow-6's hold repair did not converge: with both corners loaded in one session, OpenSTA times
 the divided clocks' path up to their gate copies with the other corner's delays, so the flow repaired hold misses that
 signoff, one corner a session, does not have (runs/hold-1_one_corner_sessions.rst). Every repair session now loads one
@@ -72,8 +73,11 @@ Open for release 1.1:
 * Hold at FF: 70 endpoints keep up to -17.3 ps after the ECO's hold session, where the SS setup slack leaves no room
   for a delay cell (`u_fft_engine.qs_low`, `rotate_i_low`, capture read flops); their launch and capture clocks differ
   by more at one corner than at the other.
-* The ECO's routing session, and with it the final stage, `make signoff`, the views and the clock power by domain of
-  the new structure, were not finished when this was written (run flow-7).
+* The ECO's detailed route of 6,235 nets with the other wires kept stopped twice in its third pass on DRT-1231, each
+  time at an untouched flop pin that the routed database gives an access point (run flow-7), so the ECO, the final
+  stage, `make signoff` (with `--record` and `--release`), the views, the clock power by domain and the layout
+  pictures of the routed 1.1 block are not done. The stage's whole-block reroute, or a route that stops before the
+  third pass, are the next steps.
 * CI takes 25 to 33 minutes (1,480 s in the CI run of commit f3e4fff; ci-3 and ci-4 beside other runs), over the 20 aimed at.
 * The cell count, the scan chain split and the surviving mutants of release 1.0 (below) stay as they are.
 
