@@ -15,7 +15,7 @@ On the way it found why flow-6's hold repair did not converge: with both corners
 the divided clocks' path up to their gate copies with the other corner's delays, so the flow repaired hold misses that
 signoff, one corner a session, does not have (runs/hold-1_one_corner_sessions.rst). Every repair session now loads one
 corner. The core_clk latency misses its cap (414.7 ps at SS in the extracted routed database against 350 ps), and
-setup at SS misses by 19.3 ps in one sum of the transform after the ECO's repair. Release 1.0 below is the last release
+setup at SS misses by 19.3 ps in one sum of the transform in the estimate after the ECO's repair. Release 1.0 below is the last release
 that went through `make signoff`.
 
 **Release 1.0 (commit dbaa2e9) is not signed off.** Its `make signoff` gave SIGNOFF OPEN: 26 checks pass, and slack
@@ -193,6 +193,10 @@ is missing. `scripts/routed_picture.sh`, which is not part of CI, also needs Ima
 * `scripts/own_checks.sh` runs the project's own checks on the final database: clock-tree insertion, skew per domain and
   crossing, and slew at every pin of the clock network, SLVT share, floorplan, divider phase, four-state and scan-shift
   simulations.
+* `make eco` runs the ECO in sessions of one corner each: a slow-corner setup list, the hold session at FF
+  (`flow/eco_hold.tcl`), and the routing session at SS (`flow/eco.tcl`), then the extraction and a timing report per
+  corner. `scripts/corner_probe.tcl` compares a database's hold with one corner and with both corners loaded
+  (runs/hold-1_one_corner_sessions.rst).
 * `scripts/layout_picture.sh ODB PNG` draws a placed database; with `PICTURE_CLOCK=1` it also marks the clock
   distribution, the regional drivers and the tree buffers (doc/clock_tree.png).
 * `scripts/unit_size.sh` synthesizes each unit on its own for the size table of the specification, and
