@@ -88,11 +88,13 @@ Fix
 
 Every session that repairs hold loads one corner. The tree stage, whose hooks size the gate copies and balance the
 trees with both corners' delays, no longer repairs hold. The global route stage (``make route``) runs with
-``CORNERS=slow``: slew, setup and hold at SS. The ECO runs two sessions: ``flow/eco.tcl`` with the slow corner
-(clock slew, slew, setup, clock delay, hold at SS, routing), then ``flow/eco_hold.tcl`` with the fast corner, which
-reads the first session's extracted parasitics and the SS setup slack that the slow corner's timing report listed from
-them, and gives each endpoint under the hold margin at FF delay cells at its own pin while that SS slack allows. The
-ECO's timing report runs once per corner.
+``CORNERS=slow``: slew, setup and hold at SS. The ECO runs two sessions (commit e22ff38): ``flow/eco_hold.tcl`` with
+the fast corner first, which reads the routed database's extracted parasitics and the SS setup slack that the slow
+corner's timing report listed from them, gives each endpoint under the hold margin at FF delay cells at its own pin
+while that SS slack allows, and routes its nets globally; then ``flow/eco.tcl`` with the slow corner (clock slew, slew,
+setup, clock delay, hold at SS) and one detailed route of both sessions' nets. The first version (commit 20b10ff) ran
+them the other way round, each with a detailed route; run flow-7 records why that changed. The ECO's timing report
+runs once per corner.
 
 Trial of the hold session
 -------------------------
