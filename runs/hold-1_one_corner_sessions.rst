@@ -99,7 +99,7 @@ runs once per corner.
 Trial of the hold session
 -------------------------
 
-``flow/eco_hold.tcl`` ran on a copy of release 1.0's ``5_route.odb`` with its ``5_4_eco_after.spef`` and a setup list
+``flow/eco_hold.tcl``, in the version that routed its own nets, ran on a copy of release 1.0's ``5_route.odb`` with its ``5_4_eco_after.spef`` and a setup list
 holding only the bound (every endpoint counted at 300 ps), ``NUM_CORES=3``. The first attempt aborted on the fourth
 endpoint, because the loop held path ends across netlist changes; the procedure now takes the pins first. The second
 gave 320 cells to 309 endpoints under 10 ps at FF (301 took one cell, 5 two and 3 three), every one of them then over
