@@ -143,7 +143,7 @@ left. Each stop comes in the third pass, whose rip-up reaches kept nets, at a pi
 preferred access point (``u_fft_engine.partial_ic[0][42]/SE`` has one in ``5_3_fillcell.odb``, read back with
 ``getPrefAccessPoints``, ``scripts/pin_access_probe.tcl``), so freeing one cell at a time does not converge. In the hold session's database
 both flops stand 1.6 and 1.9 um from one of its delay cells, and each of their pins has one preferred access point and
-its wire (`scripts/pin_access_probe.tcl` on `5_4_eco_hold.odb`). A new cell beside a kept one can block that one
+its wire (``scripts/pin_access_probe.tcl`` on ``5_4_eco_hold.odb``). A new cell beside a kept one can block that one
 access point, and the router takes pin access again only for the cells of the nets it routes. Freeing the nets of every
 cell within a few um of a new or moved one before the route is a third way. The next step is either the stage's own
 fallback, the whole block routed again along its global routes (98.5 minutes in the route stage), taken at the first
