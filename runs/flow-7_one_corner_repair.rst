@@ -138,8 +138,7 @@ The retry routed again from the start with that cell's five nets freed: 12,558 v
    [ERROR DRT-1231] Pin u_fft_engine.cosine3\[1\]$_DFF_P_/SI does not have access point
    ECO: wires of 5 nets at 1 pins without access taken out, routing again
 
-The second retry was stopped after its pin access, since it could not reach the final stage and sign-off in the time
-left. Each stop comes in the third pass, whose rip-up reaches kept nets, at a pin that the routed database gives a
+The second retry was ended after its pin access, before its first pass. Each stop comes in the third pass, whose rip-up reaches kept nets, at a pin that the routed database gives a
 preferred access point (``u_fft_engine.partial_ic[0][42]/SE`` has one in ``5_3_fillcell.odb``, read back with
 ``getPrefAccessPoints``, ``scripts/pin_access_probe.tcl``), so freeing one cell at a time does not converge. In the hold session's database
 both flops stand 1.6 and 1.9 um from one of its delay cells, and each of their pins has one preferred access point and
