@@ -35,8 +35,9 @@ at its east end. doc/layout.png is the placed block of run flow-3 (`scripts/layo
 doc/clock_tree.png is the tree stage of run flow-7 (`PICTURE_CLOCK=1 scripts/layout_picture.sh` on its 4_cts.odb, tree
 hooks of commit e48b461): the regional drivers (core_clk root buffers and gate copies) in blue at their regional taps,
 the trunk and distribution buffers in red (the central tap at the south edge of the working-memory macros), the local
-tree buffers in green, over the placed cells in grey and the macros in purple. No layout picture of a routed release
-1.1 database is committed: run flow-7's ECO did not finish.
+tree buffers in green, over the placed cells in grey and the macros in purple. doc/layout_flow7_route.png shows the
+cells of run flow-7's routed database before the ECO (5_3_fillcell.odb, `scripts/layout_picture.sh`; it draws cells and
+macros, not wires). No picture of the flow's final report exists for release 1.1, since run flow-7's ECO did not finish.
 
 ## Status
 
