@@ -148,5 +148,36 @@ cell within a few um of a new or moved one before the route is a third way. The 
 fallback, the whole block routed again along its global routes (98.5 minutes in the route stage), taken at the first
 stop, or a route of the touched nets that stops before the third pass and a second call that starts from its wires.
 
+Clock tree of the routed database
+---------------------------------
+
+The own clock-tree check (``scripts/clock_tree_report.tcl``, functional mode, one corner a session) on the route
+stage's ``5_3_fillcell.odb`` with its extraction ``5_4_eco_before.spef``, before the ECO's clock repeaters:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - SS
+     - FF
+   * - insertion core_clk (cap 350 ps)
+     - 456.9 ps (FAIL)
+     - 
+   * - insertion clk_h, clk_q (cap 420 ps)
+     - 454.7, 504.2 ps (FAIL)
+     - 
+   * - skew core_clk, clk_h, clk_q, cpri_clk, pkt_clk (limit 80 ps)
+     - 70.0, 69.0, 121.3 (FAIL), 64.0, 42.4 ps
+     - 69.6, 62.0, 106.3 (FAIL), 61.5, 39.7 ps
+   * - crossings among core_clk, clk_h and clk_q (limit 80 ps)
+     - 23.2 to 60.0 ps
+     - 31.0 to 63.2 ps
+   * - clock pins over 80 ps of slew
+     - core_clk 27 (195.7 ps at ``clock_distribution_5_0/A``), clk_q 3 (180.1 ps), cpri_clk 12, pkt_clk 8
+     - core_clk 22, clk_q 3, cpri_clk 9, pkt_clk 6
+
+The ECO's 16 clock repeaters serve these slew misses; the latest arrivals that its routing session read after them
+(414.7, 409.3 and 415.9 ps) are lower by 42 to 88 ps, which the routed ECO database would have to confirm.
+
 Not reached in run flow-7: the ECO's routed database, the final stage, ``make signoff``, the views and the clock power
 of the new structure.

@@ -54,13 +54,14 @@ macros, not wires). No picture of the flow's final report exists for release 1.1
 | Regional taps | within 10 ps | 3.5 ps apart (178.4 to 181.9 ps) at the tree stage | flow-7 tree stage |
 | Latest register arrival | at most 330 ps at SS with the derate before detailed routing, caps 350 (core_clk) and 420 ps | tree stage (placement estimate): core_clk 377.1 ps (**over** the cap), clk_h 384.9, clk_q 383.7 ps; extracted routed database, as the ECO reads it: core_clk 414.7 ps (**over**), clk_h 409.3, clk_q 415.9 ps | flow-7 tree stage, own clock-tree check; flow-7 ECO |
 | Skew within a domain and on crossings, tree stage | 80 ps | within a domain 37.8 to 62.1 ps at SS; crossings 9.1 to 53.7 ps; 9 core_clk, 15 cpri_clk and 2 pkt_clk tree pins over the 80 ps clock slew before the ECO's 16 clock repeaters | flow-7 tree stage, own clock-tree check without SPEF |
+| Routed clock tree, before the ECO | caps, 80 ps skew and slew | insertion at SS core_clk 456.9, clk_h 454.7, clk_q 504.2 ps (**over**); skew clk_q 121.3 ps at SS and 106.3 at FF (**over**), the other domains 39.7 to 70.0 ps; crossings 23.2 to 63.2 ps; 27 core_clk, 3 clk_q, 12 cpri_clk and 8 pkt_clk pins over 80 ps of slew at SS | flow-7 route stage, own clock-tree check with its extraction |
 | Hold repair one corner a session | signoff's view of hold | tree database of flow-6: -1.3 ps at FF with the fast corner alone, -86.2 ps with both corners loaded | hold-1 |
 | Global route of the new structure | no overflow, setup and hold repaired | no overflow, 1,390,558 um; slow corner alone: setup -311.1 to -74.6 ps (`u_capture_memory.read_top[28]`), hold -73.7 to +8.3 ps with 346 buffers (flow-6, both corners: 2,100 buffers and no convergence) | flow-7 global route |
 | Detailed route | no violation | 0 violations after the route stage's passes, 1,171,102 um, 98.5 minutes on 12 threads, 33.5 GB | flow-7 route |
 | ECO, hold at FF (fast corner alone) | 10 ps | -54.6 ps on 2,312 endpoints before, -17.3 ps after 3,568 delay cells in three passes; 70 endpoints keep a miss where the SS setup list leaves no room | flow-7 ECO |
 | ECO, setup at SS (slow corner alone) | met with 30 ps | -92.8 ps before, -19.3 ps after the repair (`u_fft_engine.rotate_i_high[23]`, TNS -28.5 ps); the clock delay at its capture flop is refused, since core_clk is over its cap | flow-7 ECO |
 | ECO incremental route | no stop on a single overflow | cause of eco-2's GRT-0116 found (one M3 track over between two capture macros, reserve already in place); the ECO now leaves it to the detailed router | eco-3 |
-| CI | about 20 minutes | 7 of 7 in 1,968 s (ci-3, commit c679d1c, beside two tree trials) and in 1,873 s (ci-4, commit 0960e8e, beside a global route), each on a clean clone with an empty HOME and `CI_CORES=6`; 7 of 7 in 3,698 s with `CI_CORES=3` beside run flow-7's detailed route (ci-5, commit 20b10ff) | ci-3, ci-4, ci-5 |
+| CI | about 20 minutes | 7 of 7 in 1,968 s (ci-3, commit c679d1c, beside two tree trials) and in 1,873 s (ci-4, commit 0960e8e, beside a global route), each on a clean clone with an empty HOME and `CI_CORES=6`; 7 of 7 in 3,698 s with `CI_CORES=3` beside run flow-7's detailed route (ci-5, commit 20b10ff) and in 3,876 s beside its ECO (ci-6, commit 1ab492d) | ci-3 to ci-6 |
 
 Open for release 1.1:
 
