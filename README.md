@@ -66,7 +66,9 @@ macros, not wires). No picture of the flow's final report exists for release 1.1
 Open for release 1.1:
 
 * The latest core_clk register arrival is over the 350 ps cap: 377.1 ps at SS at the tree stage (placement estimate,
-  clock wires on M5) and 414.7 ps in the extracted routed database. The builder leaves a few leaf buffers of four local
+  clock wires on M5), 456.9 ps in the extracted routed database before the ECO's clock repeaters and 414.7 ps as the
+  ECO read it after them. In the routed database the divided clocks are over 420 ps too (454.7 and 504.2 ps) and clk_q's
+  skew is 121.3 ps at SS, with 50 clock pins over 80 ps of slew before the repeaters. The builder leaves a few leaf buffers of four local
   trees 40 to 60 ps behind the rest and the balancing takes every tree to them; the local trees on M2 to M4 come out
   about 38 ps slower once routed than the tree stage estimates. Four attempts at the tree stage are recorded (trials 8
   to 11 of cts-2); the release goes on from flow-7's routed database with this miss.
