@@ -4,9 +4,15 @@
 # database of the first session (flow/eco_hold.tcl, hold at FF), repairs slew,
 # setup and hold at SS, and routes its own nets and those that the first
 # session handed over.
-set ::eco_take_handed_nets 1
 source $::env(FLOW_DIR)/eco_open.tcl
 
+# HANDED NETS
+# The nets whose wires the hold session took out; it routed them globally, so
+# their guides stand in the database (flow/eco_hold.tcl).
+set handle [open $::env(RESULTS_DIR)/$::env(ECO_HANDED_NETS)]
+set ::eco_handed_nets [lsearch -all -inline -not -exact [split [read $handle] "\n"] ""]
+close $handle
+puts "ECO: [llength $::eco_handed_nets] nets handed over by the hold session"
 
 # CLOCK SLEW
 # Some tree wires run far on M2 to M4 to the next buffer (clknet_4_10__leaf_cpri_clk reaches a leaf buffer about 250 um

@@ -9,8 +9,8 @@
 # and an endpoint that the file does not list had more than the file's bound.
 # The session legalizes the cells and takes out the wires of the nets they
 # touch, routes them globally, lists them in ECO_HANDED_NETS and writes its
-# database without their wires; flow/eco.tcl, with the slow corner, repairs the rest and routes both
-# sessions' nets in one detailed route.
+# database without their wires; flow/eco.tcl, with the slow corner, repairs
+# the rest and routes both sessions' nets in one detailed route.
 source $::env(FLOW_DIR)/eco_open.tcl
 
 set setup_file $::env(RESULTS_DIR)/$::env(ECO_SETUP_FILE)
@@ -64,7 +64,9 @@ foreach name [dict keys $touched] {
 close $handle
 puts "ECO hold: [dict size $touched] nets handed to the routing session in $::env(ECO_HANDED_NETS)"
 # The incremental global route that the opening began routes them, and their
-# guides go with the database to the routing session.
+# guides go with the database to the routing session. Routed there instead,
+# they had no global route for the estimate (EST-0026, then GRT-0183 and
+# EST-0104) or kept their old guides (RSZ-0074); record flow-7.
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_hold.rpt
 
 # RESULT

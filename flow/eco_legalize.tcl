@@ -48,10 +48,5 @@ if {[info exists ::eco_handed_nets]} {
 }
 puts "ECO: [dict size $touched] nets to route again"
 
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+eco_take_out_wires [dict values $touched]
 

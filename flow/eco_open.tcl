@@ -27,19 +27,6 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
 remove_fillers
-if {[info exists ::eco_take_handed_nets]} {
-  # HANDED NETS
-  # The routing session (flow/eco.tcl) also routes the nets whose wires the
-  # hold session took out. That session routed them globally, so their guides
-  # stand in the database. A whole-block global route here routed only the
-  # nets without guides and left the split nets' old guides, on which the
-  # resizer stopped (RSZ-0074); marking them as changed for the incremental
-  # route left them unrouted (EST-0026, then GRT-0183 and EST-0104).
-  set handle [open $::env(RESULTS_DIR)/$::env(ECO_HANDED_NETS)]
-  set ::eco_handed_nets [lsearch -all -inline -not -exact [split [read $handle] "\n"] ""]
-  close $handle
-  puts "ECO: [llength $::eco_handed_nets] nets handed over by the hold session"
-}
 global_route -start_incremental
 estimate_parasitics -global_routing
 foreach corner $::env(CORNERS) {
@@ -110,4 +97,16 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[regexp {^eco_hold_(\d+)$} [$inst getName] -> number] && $number >= $::eco_hold_name} {
     set ::eco_hold_name [expr {$number + 1}]
   }
+}
+
+# Takes out the wires of the given nets that have one; returns how many.
+proc eco_take_out_wires {nets} {
+  set count 0
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
 }

@@ -48,24 +48,13 @@ if {[dict size $touched]} {
         puts "ECO: no cell for $pin"
         continue
       }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr freed
-        }
-      }
+      set nets [lmap iterm [$inst getITerms] {expr {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] ? [$iterm getNet] : [continue]}}]
+      incr freed [eco_take_out_wires $nets]
     }
     puts "ECO: wires of $freed nets at [expr {[llength $pins] / 2}] pins without access taken out, routing again"
   }
   if {!$routed} {
-    set destroyed 0
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-      }
-    }
+    set destroyed [eco_take_out_wires [lmap net [$block getNets] {expr {[$net isSpecial] ? [continue] : $net}}]]
     puts "ECO: wires of $destroyed signal nets taken out"
     detailed_route {*}$route_args
   }
