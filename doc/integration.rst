@@ -307,13 +307,15 @@ The resets may be applied and released in any order. A reset of one domain alone
 * ``core_rst_n`` alone: ``pkt_in_ready`` falls, and a partly received input packet is discarded. An output packet in
   progress is closed with one more beat that has ``pkt_out_last`` and ``pkt_out_abort`` set and zero keep and data. A beat
   that is already waiting at the port stays valid until it is taken, and the abort beat follows it. The CPRI input is
-  flushed, and the symbols in progress produce no packets.
+  flushed, and the symbols in progress produce no packets. The rest of an input packet that was open at the port is taken and discarded up to its
+  ``pkt_in_last``, so the sender finishes it. A sender that restarts at a packet boundary must also assert ``pkt_rst_n``.
 * ``cpri_rst_n`` alone: the CPRI input is ignored until alignment is found again. The window in progress is abandoned
   without a packet and without counting as dropped. Packets of symbols captured before the reset still leave on the output
   stream.
 * ``pkt_rst_n`` alone: ``pkt_out_valid`` and ``pkt_in_ready`` are low. The rest of the output packet being written is
   dropped, and the packetizer restarts at the next packet boundary. A partly received input packet is discarded and counted
-  in DISCARDED_PACKETS.
+  in DISCARDED_PACKETS. A request whose beats are still in the input FIFO when ``pkt_rst_n`` is asserted is applied, lost,
+  or discarded and counted. Which of the three happens is free.
 
 No port accepts a transfer while the logic behind it is in reset.
 

@@ -227,19 +227,21 @@ A packet with another type, N out of range, a missing or early last, a keep bit 
 discarded whole and counted once at least one of its beats has reached the register block. A packet cut by ``core_rst_n`` is
 not counted, because the counter is reset with the clk_q logic. A write packet applies all its writes together once its last
 beat has arrived. Within one write packet, the later of two writes to one address wins. A write to a read-only or unmapped
-address is ignored, and reserved header and register-beat bytes are ignored. While a read response waits for the output
-stream, no further request is parsed, so ``pkt_in_ready`` falls once four beats are waiting.
+address is ignored, and reserved header and register-beat bytes are ignored. Output packets pass through a FIFO that holds nine
+beats, the one at the port included. No further request is parsed until the last beat of a read response has entered it,
+so with the output stalled ``pkt_in_ready`` falls once that FIFO is full and four more beats are waiting.
 
 Read response
    A read packet is answered on the output stream with one header beat (byte 0 = 0x82, byte 1 = N, bytes 2 and 3 = the request
    tag, bytes 4 to 7 = 0) and N beats (bytes 0 and 1 = address, bytes 2 and 3 = 0, bytes 4 to 7 = the register value). Values
-   are taken when the response header is sent. A read of an unmapped address returns 0.
+   are taken when the response header enters the output FIFO. A read of an unmapped address returns 0.
 
 Output stream order
    Packets never interleave. At each packet boundary a waiting read response goes first, then U-plane packets in symbol and
    carrier order. A response that is ready before the first beat of a U-plane packet is offered goes ahead of it, and one
    that becomes ready while a packet is in progress follows that packet. When the two become ready within a few clk_q cycles
-   of each other, the order is free.
+   of each other, the order is free. The order is decided where packets enter the output FIFO, so a response can
+   follow packets already in it.
 
 Registers
 ---------
@@ -335,5 +337,6 @@ Registers are 32 bits at word addresses. Unused bits read 0.
      - 0
      - estimates applied by the loop
 
-Counters wrap. A write packet with an out-of-range PRB range keeps the old range for that register. CP lengths that do not make
+Counters wrap. A write packet with an out-of-range PRB range keeps the old range for that register. An out-of-range PRB_RANGE write is
+ignored, so an earlier write of it in the same packet applies. CP lengths that do not make
 a 7,680-sample slot are taken as written, and the symbol timing is then undefined.

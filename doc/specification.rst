@@ -98,8 +98,8 @@ Alignment
    up. If several lanes hold K28.5, the lowest is taken. The lane of the K28.5 becomes byte 0 of the aligned word, so the
    aligned stream runs one word behind the input. The word with K28.5 in byte 0 is word 0 of basic frame 0 of a hyperframe.
    Alignment holds while every 256th basic frame starts with K28.5 in the same lane and ``cpri_rx_sync`` stays high. A
-   missing K28.5 (detected at the byte where it is due) or a low ``cpri_rx_sync`` drops alignment at once. An aligned word is sent only if alignment still holds
-   after the input word that completes it, so a drop also discards the word before it. The search starts again with the
+   missing K28.5 (detected at the byte where it is due) or a low ``cpri_rx_sync`` drops alignment at once. Every aligned word, lane 0 included, is sent one
+   input word later and only if alignment still holds after that word, so a drop also discards the word before it. The search starts again with the
    next input word.
 
 Hyperframe and frame numbers
