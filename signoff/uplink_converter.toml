@@ -47,9 +47,9 @@ reason = "scan chains are stitched after global placement; the RTL holds the sca
 # registers pair with no RTL register by name. What they feed is judged by the
 # random runs.
 [[retimed]]
-registers = ["u_fft_engine.partial_*", "u_fft_engine.product_*", "u_phase_correction.i_cosine*",
-             "u_phase_correction.q_sine*", "u_phase_correction.i_sine*", "u_phase_correction.q_cosine*",
-             "u_phase_correction.partial_i*", "u_phase_correction.partial_q*"]
+registers = ["u_fft_engine.partial_ic*", "u_fft_engine.partial_qs*", "u_fft_engine.partial_is*",
+             "u_fft_engine.partial_qc*", "u_fft_engine.product_*", "u_phase_correction.i_cosine*",
+             "u_phase_correction.q_sine*", "u_phase_correction.i_sine*", "u_phase_correction.q_cosine*"]
 reason = "synthesis maps these unpacked arrays of digit products as memory words and renames their bits"
 
 # Every entry of the octant table has a cosine of at least 0.707 of 32,767, so
