@@ -30,9 +30,9 @@ module packetizer
   output logic                        out_last
 );
 
-  localparam int HEADER_BYTES = 19;
+  localparam int HEADER_BYTES = 18;
   localparam int PRB_BYTES = 28;
-  localparam int BUFFER_BYTES = 43;   // 15 bytes waiting plus one PRB
+  localparam int BUFFER_BYTES = 42;   // 14 bytes waiting plus one PRB
 
   typedef enum logic [1:0] {
     IDLE,
@@ -123,14 +123,13 @@ module packetizer
     header[8] = 8'h10;
     header[9] = tag.frame;
     header[10] = {tag.subframe, 4'h0};
-    header[11] = {1'b0, tag.slot, 3'b000, tag.symbol};
+    header[11] = {4'h0, tag.symbol};
     header[12] = 8'h00;
     header[13] = {1'b0, header_carrier, 4'h0};
     header[14] = {2'b00, tag.prb_first};
     header[15] = {2'b00, tag.prb_count};
     header[16] = 8'h91;
     header[17] = 8'h00;
-    header[18] = 8'h00;
   end
 
   // PRB BYTES
@@ -144,8 +143,8 @@ module packetizer
   end
 
   // BUFFER
-  // After the 19-byte header every PRB adds 28 bytes and every beat removes 8, so the bytes left after a beat
-  // are always 3 modulo 4 and a PRB is placed at byte 3, 7, 11 or 15.
+  // After the 18-byte header every PRB adds 28 bytes and every beat removes 8, so the bytes left after a beat
+  // are always 2 modulo 4 and a PRB is placed at byte 2, 6, 10 or 14.
   logic [BUFFER_BYTES-1:0][7:0] buffer_next;
 
   always_comb begin
@@ -159,7 +158,7 @@ module packetizer
       for (int j = 0; j < 4; j++) begin
         if (count_after[3:2] == 2'(j)) begin
           for (int k = 0; k < PRB_BYTES; k++) begin
-            buffer_next[4 * j + 3 + k] = prb_bytes[k];
+            buffer_next[4 * j + 2 + k] = prb_bytes[k];
           end
         end
       end
@@ -219,11 +218,11 @@ module packetizer
     endcase
   end
 
-  // A PRB taken now leaves at least 31 bytes, so ready for the next cycle does not depend on the take
+  // A PRB taken now leaves at least 30 bytes, so ready for the next cycle does not depend on the take
   // apart from clearing it, and prb_valid reaches the ready flop through one gate.
   logic prb_ready_next;
 
-  assign prb_ready_next = !take && state == UPLANE && !closing && count_after <= 6'd15;
+  assign prb_ready_next = !take && state == UPLANE && !closing && count_after <= 6'd14;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -254,6 +253,6 @@ module packetizer
 
   // CHECKS
   assert property (@(posedge clk) disable iff (rst) !header_start || (prb_valid && prb_first));
-  assert property (@(posedge clk) disable iff (rst) !take || (count_after[1:0] == 2'b11 && count_after <= 6'd15));
+  assert property (@(posedge clk) disable iff (rst) !take || (count_after[1:0] == 2'b10 && count_after <= 6'd14));
 
 endmodule

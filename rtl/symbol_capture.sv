@@ -195,8 +195,7 @@ module symbol_capture
     tag_next.tau                = loop_tau;
     tag_next.frame              = symbol_frame[7:0];
     tag_next.subframe           = 4'(symbol_slot_index[4:1]);
-    tag_next.slot               = symbol_slot_index[0];
-    tag_next.symbol             = symbol_number;
+    tag_next.symbol             = reference_position;
     tag_next.reference          = reference_flag;
     tag_next.sequence_slope     = sequence_slope[reference_position];
     tag_next.reference_sequence = reference_sequence;

@@ -10,8 +10,7 @@ package uplink_pkg;
     logic [27:0] tau;                 // 2^-24 sample
     logic [7:0]  frame;
     logic [3:0]  subframe;
-    logic        slot;
-    logic [2:0]  symbol;
+    logic [3:0]  symbol;              // in the subframe, 0 to 13
     logic        reference;
     logic [15:0] sequence_slope;      // 2^-16 turn per bin
     logic [7:0]  reference_sequence;
