@@ -123,7 +123,7 @@ in the specification, CPRI ingress. Other control bytes are ignored.
 U-plane packet
 --------------
 
-One packet is sent per carrier and captured symbol, carriers in order 0 to 7. For a range of n PRBs the packet is 19 + 28n
+One packet is sent per carrier and captured symbol, carriers in order 0 to 7. For a range of n PRBs the packet is 18 + 28n
 bytes. The last beat has the bytes that remain, from byte 0 of the beat, with ``pkt_out_keep`` set for them. Bytes whose
 keep bit is clear are 0.
 
@@ -162,7 +162,7 @@ keep bit is clear are 0.
      - subframe, 0
    * - 11
      - slotId bits 1:0 (7:6), startSymbolId (5:0)
-     - slot in the subframe (0 or 1), symbol in the slot (0 to 6)
+     - 0, symbol in the subframe (0 to 13)
    * - 12, 13
      - sectionId (15:4), rb, symInc, startPrbu bits 9:8
      - sectionId = carrier, rb = 0, symInc = 0
@@ -178,13 +178,10 @@ keep bit is clear are 0.
    * - 17
      - reserved
      - 0x00
-   * - 18
-     - reserved
-     - 0x00
-   * - 19 + 28k
+   * - 18 + 28k
      - udCompParam of PRB k
      - exponent in bits 3:0
-   * - 20 + 28k to 46 + 28k
+   * - 19 + 28k to 45 + 28k
      - PRB k payload
      - I0, Q0, I1, Q1 to I11, Q11 as 9-bit two's complement, packed most significant bit first
 

@@ -131,10 +131,12 @@ the lock instant included. The symbol in progress at lock is not captured.
 
 A radio frame holds 20 slots of 7,680 samples. In a slot, symbol 0 has the first CP length (default 80) and symbols 1 to 6 have
 the other CP length (default 72). Symbol j of the slot starts at ``j (1024 + CP_other) + (CP_first - CP_other)`` for j > 0,
-and at 0 for j = 0. A symbol is numbered by subframe (0 to 9), slot in the subframe (0 or 1) and symbol in the slot (0 to 6).
-Its reference position index is ``7 slot + symbol`` (0 to 13), which selects the bits of the reference mask and the sequence
-slope registers. The configured CP lengths must make the slot 7,680 samples long (``CP_first + 6 CP_other = 512``). New CP
-lengths take effect at the next slot start, and at frame lock the counter takes the CP lengths then applied.
+and at 0 for j = 0. A symbol is numbered by subframe (0 to 9) and by its position in the subframe, ``7 slot + symbol`` (0
+to 13), with slot the half of the subframe (0 or 1) and symbol the symbol in that slot (0 to 6). The position selects the bits
+of the reference mask and the sequence slope registers, and it is the packets' startSymbolId. O-RAN numbers slots in the
+15 kHz numerology as whole subframes, so the packets' slotId is 0. The configured CP lengths must make the slot 7,680
+samples long (``CP_first + 6 CP_other = 512``). New CP lengths take effect at the next slot start, and at frame lock the
+counter takes the CP lengths then applied.
 
 At each symbol start (counter equal to a symbol's first CP sample), ``drift_loop`` is stepped once (see Drift loop) and
 returns a slip of -1, 0 or +1. The counter then takes that slip at once: a slip of +1 (window one sample later) holds the
@@ -145,7 +147,7 @@ one in the same tag.
 
 Symbol tag
    At each symbol start ``symbol_capture`` writes one of four tag entries, named by a 2-bit slot index that travels with the
-   symbol through every unit. The tag holds the loop's tau, the frame, subframe, slot and symbol numbers, the reference flag
+   symbol through every unit. The tag holds the loop's tau, the frame and subframe numbers, the position, the reference flag
    (the reference mask bit of the position), the sequence slope of the position, the reference sequence number (8 bits,
    the count of reference positions before this symbol, captured or not), the PRB range, the stream ID base, the
    estimator threshold, the configuration epoch (see Configuration) and the alignment count (see Pairing). Neither the
