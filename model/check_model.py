@@ -383,7 +383,7 @@ def unpack_payload(packet, count):
     exponents = np.zeros(count, dtype=np.int64)
     mantissas = np.zeros((count, 24), dtype=np.int64)
     for prb in range(count):
-        offset = 19 + 28 * prb
+        offset = 18 + 28 * prb
         exponents[prb] = packet[offset] & 0x0F
         bits = np.unpackbits(np.frombuffer(packet[offset + 1:offset + 28], dtype=np.uint8)).reshape(24, 9)
         values = bits.astype(np.int64) @ (1 << np.arange(8, -1, -1))
@@ -404,12 +404,12 @@ def check_packets(name, result):
             packet = packets[index]
             index += 1
             count = tag["prb_count"]
-            header = list(packet[:19])
-            expected = [0x10, 0x00, (15 + 28 * count) >> 8, (15 + 28 * count) & 0xFF,
+            header = list(packet[:18])
+            expected = [0x10, 0x00, (14 + 28 * count) >> 8, (14 + 28 * count) & 0xFF,
                         ((tag["stream_id"] + carrier) >> 8) & 0xFF, (tag["stream_id"] + carrier) & 0xFF,
                         sequence & 0xFF, 0x80, 0x10, tag["frame"] & 0xFF, tag["subframe"] << 4,
-                        (tag["slot"] << 6) | tag["symbol"], 0, carrier << 4, tag["prb_first"], count, 0x91, 0, 0]
-            wrong += header != expected or len(packet) != 19 + 28 * count
+                        7 * tag["slot"] + tag["symbol"], 0, carrier << 4, tag["prb_first"], count, 0x91, 0]
+            wrong += header != expected or len(packet) != 18 + 28 * count
             exponents, mantissas = unpack_payload(packet, count)
             model_exponents, model_mantissas = tag["values"]["compressed"][carrier]
             wrong += not (np.array_equal(exponents, model_exponents) and np.array_equal(mantissas, model_mantissas))

@@ -359,14 +359,14 @@ def pack_mantissas(mantissas):
 def uplane_packet(tag, carrier, sequence, exponents, mantissas):
     count = tag["prb_count"]
     start = tag["prb_first"]
-    length = 19 + 28 * count
+    length = 18 + 28 * count
     header = [
         0x10, 0x00, ((length - 4) >> 8) & 0xFF, (length - 4) & 0xFF,
         ((tag["stream_id"] + carrier) >> 8) & 0xFF, (tag["stream_id"] + carrier) & 0xFF,
         sequence & 0xFF, 0x80, 0x10, tag["frame"] & 0xFF,
-        (tag["subframe"] << 4) & 0xF0, ((tag["slot"] & 3) << 6) | tag["symbol"],
+        (tag["subframe"] << 4) & 0xF0, tag["position"] & 0x3F,
         (carrier >> 4) & 0xFF, ((carrier & 0x0F) << 4) | ((start >> 8) & 3), start & 0xFF, count,
-        0x91, 0x00, 0x00,
+        0x91, 0x00,
     ]
     body = bytearray(header)
     for prb in range(count):
