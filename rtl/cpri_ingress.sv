@@ -7,7 +7,7 @@ module cpri_ingress (
   input  logic [3:0]   rx_k,
   input  logic         rx_sync,
   output logic         instant_valid,
-  output logic [271:0] instant_word,
+  output logic [272:0] instant_word,
   output logic         aligned
 );
 
@@ -59,10 +59,12 @@ module cpri_ingress (
   logic        keep;
   logic        acquire;
   logic [63:0] word_pair;
+  logic        drop;
 
   assign count_next = word_count + 13'd1;
   assign keep       = aligned && input_sync && peer_up && !(count_next == 13'd0 && !comma[lane]);
   assign acquire    = !aligned && input_sync && peer_up && comma_found;
+  assign drop       = aligned && !keep;
   assign word_pair  = {input_data, previous_data};
 
   always_ff @(posedge clk) begin
@@ -174,9 +176,12 @@ module cpri_ingress (
   logic [11:0] emit_bfn;
   logic [15:0] emit_base;
   logic        frame_end;
+  logic        loss_pending;
+  logic        loss_marker;
   logic [239:0] iq;
 
-  assign frame_end = word_valid && (word_index == 5'd31);
+  assign frame_end   = word_valid && (word_index == 5'd31);
+  assign loss_marker = loss_pending && !emitting;
 
   always_ff @(posedge clk) begin
     if (rst || !peer_up) begin
@@ -199,6 +204,19 @@ module cpri_ingress (
     end
   end
 
+  // LOSS MARKER
+  // A drop is written into the FIFO behind the instants of the last frame, which may still be leaving, so the
+  // clk_q side sees the loss only after every instant received before it.
+  always_ff @(posedge clk) begin
+    if (rst || !peer_up) begin
+      loss_pending <= 1'b0;
+    end else if (drop) begin
+      loss_pending <= 1'b1;
+    end else if (!emitting) begin
+      loss_pending <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (frame_end) begin
       emit_restart <= restart_pending;
@@ -216,9 +234,10 @@ module cpri_ingress (
     if (rst || !peer_up) begin
       instant_valid <= 1'b0;
     end else begin
-      instant_valid <= emitting;
+      instant_valid <= emitting || loss_marker;
     end
-    instant_word <= {emit_restart && (emit_sample == 2'd0), emit_known, emit_bfn, emit_base, emit_sample, iq};
+    instant_word <= {loss_marker, emitting && emit_restart && (emit_sample == 2'd0), emitting && emit_known, emit_bfn,
+                     emit_base, emit_sample, iq};
   end
 
 endmodule

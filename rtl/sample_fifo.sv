@@ -4,19 +4,19 @@ module sample_fifo (
   input  logic         write_rst,
   input  logic         write_peer_up,
   input  logic         write_valid,
-  input  logic [271:0] write_word,
+  input  logic [272:0] write_word,
   input  logic         read_clk,
   input  logic         read_rst,
   input  logic         read_peer_up,
   output logic         read_valid,
   input  logic         read_ready,
-  output logic [271:0] read_word
+  output logic [272:0] read_word
 );
 
   logic write_ready;
 
   async_fifo #(
-    .WIDTH      (272),
+    .WIDTH      (273),
     .DEPTH_LOG2 (3)
   ) u_fifo (
     .write_clk     (write_clk),
@@ -34,7 +34,8 @@ module sample_fifo (
   );
 
   // The ingress has no back-pressure. Four instants per basic frame against a reader that takes one
-  // in at most 16 clk_q cycles leave the FIFO far from full, and this checks it.
+  // in at most 16 clk_q cycles leave the FIFO far from full, and this checks it. A loss marker is
+  // followed by no instant for at least one basic frame.
   assert property (@(posedge write_clk) disable iff (write_rst) !(write_valid && write_peer_up) || write_ready);
 
 endmodule

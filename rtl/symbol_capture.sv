@@ -6,9 +6,8 @@ module symbol_capture
   input  logic                        rst,
   input  logic                        sample_valid,
   output logic                        sample_ready,
-  input  logic [271:0]                sample_word,
+  input  logic [272:0]                sample_word,
   input  logic                        cpri_up,
-  input  logic                        cpri_aligned,
   input  config_t                     live_config,
   input  logic [13:0][15:0]           sequence_slope,
   output logic                        symbol_start,
@@ -48,14 +47,17 @@ module symbol_capture
 
   // INSTANT FIELDS
   logic         accept;
+  logic         loss_pending;
+  logic         word_lost;
   logic         word_restart;
   logic         word_known;
   logic [11:0]  word_bfn;
   logic [17:0]  word_position;
   logic [239:0] word_iq;
 
-  assign sample_ready  = (state == IDLE) && !rst;
+  assign sample_ready  = (state == IDLE) && !rst && !loss_pending;
   assign accept        = sample_valid && sample_ready;
+  assign word_lost     = sample_word[272];
   assign word_restart  = sample_word[271];
   assign word_known    = sample_word[270];
   assign word_bfn      = sample_word[269:258];
@@ -68,31 +70,30 @@ module symbol_capture
   end
 
   // RESTART SOURCES
-  logic aligned_synced;
-  logic aligned_previous;
+  // A loss of alignment arrives as a marker behind the instants received before it. The marker acts only
+  // once the last capture write of the instant before it has been issued, so a window that this instant
+  // completes is still marked full. No instant is taken meanwhile.
   logic cpri_up_previous;
+  logic write_draining;
   logic link_lost;
   logic flag_restart;
   logic restart_now;
 
-  sync_bit u_aligned_sync (
-    .clk (clk),
-    .rst (rst),
-    .d   (cpri_aligned),
-    .q   (aligned_synced)
-  );
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      aligned_previous <= 1'b0;
       cpri_up_previous <= 1'b0;
+      loss_pending     <= 1'b0;
     end else begin
-      aligned_previous <= aligned_synced;
       cpri_up_previous <= cpri_up;
+      if (accept && word_lost) begin
+        loss_pending <= 1'b1;
+      end else if (!write_draining) begin
+        loss_pending <= 1'b0;
+      end
     end
   end
 
-  assign link_lost    = (aligned_previous && !aligned_synced) || (cpri_up_previous && !cpri_up);
+  assign link_lost    = (loss_pending && !write_draining) || (cpri_up_previous && !cpri_up);
   assign flag_restart = accept && word_restart;
   assign restart_now  = link_lost || flag_restart;
 
@@ -252,7 +253,7 @@ module symbol_capture
               frame_count <= word_bfn;
               slot_index  <= 5'd0;
               state       <= DIVIDE;
-            end else if (locked && !word_restart) begin
+            end else if (locked && !word_restart && !word_lost) begin
               state <= EVALUATE;
             end
           end
@@ -489,6 +490,8 @@ module symbol_capture
       write_pending <= product_valid && (product_carrier == 3'd7);
     end
   end
+
+  assign write_draining = product_valid || write_pending;
 
   for (genvar flag = 0; flag < 16; flag++) begin : g_scale_flag
     always_ff @(posedge clk) begin

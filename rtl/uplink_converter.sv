@@ -82,7 +82,7 @@ module uplink_converter
 
   // CPRI INGRESS
   logic         instant_valid;
-  logic [271:0] instant_word;
+  logic [272:0] instant_word;
   logic         cpri_aligned;
 
   cpri_ingress u_cpri_ingress (
@@ -99,7 +99,7 @@ module uplink_converter
 
   logic         sample_valid;
   logic         sample_ready;
-  logic [271:0] sample_word;
+  logic [272:0] sample_word;
 
   sample_fifo u_sample_fifo (
     .write_clk     (cpri_clk),
@@ -139,7 +139,6 @@ module uplink_converter
     .sample_ready          (sample_ready),
     .sample_word           (sample_word),
     .cpri_up               (q_cpri_up),
-    .cpri_aligned          (cpri_aligned),
     .live_config           (live_config),
     .sequence_slope        (sequence_slope),
     .symbol_start          (symbol_start),
