@@ -25,7 +25,7 @@ Data flow
      - byte and basic-frame alignment, hyperframe and BFN counting, I/Q extraction
    * - ``sample_fifo``
      - cpri_clk to clk_q
-     - asynchronous FIFO of time instants
+     - asynchronous FIFO of time instants and loss markers
    * - ``symbol_capture``
      - clk_q
      - sample counter, symbol timing, window slips, half-subcarrier shift, capture writes, the symbol tag
@@ -100,7 +100,8 @@ Alignment
    Alignment holds while every 256th basic frame starts with K28.5 in the same lane and ``cpri_rx_sync`` stays high. A
    missing K28.5 (detected at the byte where it is due) or a low ``cpri_rx_sync`` drops alignment at once. An aligned word is sent only if alignment still holds
    after the input word that completes it, so a drop also discards the word before it. The search starts again with the
-   next input word.
+   next input word. A drop writes a loss marker into ``sample_fifo`` after the last instant of the alignment, so the loss
+   reaches clk_q in order with the instants.
 
 Hyperframe and frame numbers
    Z.1.0 carries the hyperframe number HFN (0 to 149). Z.2.0 carries BFN bits 7:0, and Z.3.0 carries BFN bits 11:8 in its
@@ -125,9 +126,12 @@ Symbol timing and window slips
 ``symbol_capture`` keeps one sample counter modulo 153,600 with a frame counter (BFN modulo 4,096). It loads both from the
 first time instant whose position is known after a restart (frame lock). It then counts one per received instant and is not
 loaded again by later hyperframes, so any number of slips keeps symbol numbering continuous. A restart unlocks the counter,
-and the next known position locks it again. A restart is caused by an instant with the restart flag, by loss of CPRI
-alignment, or by the CPRI side going down. After lock, the first symbol taken is the first whose start the counter reaches,
-the lock instant included. The symbol in progress at lock is not captured.
+and the next known position locks it again. A restart is caused by an instant with the restart flag, by the loss marker of
+CPRI alignment, or by the CPRI side going down. The marker is taken only after the capture write of the instant before it has
+been issued, so every instant received before the loss is handled as before it, including one that completes a window. STATUS
+takes the aligned bit through its own synchronizer, so it can read frame locked and not aligned until the instants queued
+before the loss have been taken, which is less than 1 us. After lock, the first symbol taken is the first whose start the
+counter reaches, the lock instant included. The symbol in progress at lock is not captured.
 
 A radio frame holds 20 slots of 7,680 samples. In a slot, symbol 0 has the first CP length (default 80) and symbols 1 to 6 have
 the other CP length (default 72). Symbol j of the slot starts at ``j (1024 + CP_other) + (CP_first - CP_other)`` for j > 0,
