@@ -15,6 +15,7 @@ module packetizer
   input  logic                        prb_first,
   input  logic                        prb_last,
   input  symbol_tag_t [TAG_SLOTS-1:0] tag_table,
+  output logic [TAG_SLOTS-1:0]        tag_release,
 
   // READ RESPONSES
   input  logic                        response_valid,
@@ -248,6 +249,18 @@ module packetizer
         if (header_carrier == 3'(c)) begin
           sequence_ids[c] <= sequence_ids[c] + 8'd1;
         end
+      end
+    end
+  end
+
+  // TAG RELEASE
+  // The header is the last read of a tag, so the entry is given back once the last PRB of carrier 7 is taken.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tag_release <= '0;
+    end else begin
+      for (int t = 0; t < TAG_SLOTS; t++) begin
+        tag_release[t] <= take && prb_last && prb_carrier == 3'd7 && prb_slot == 2'(t);
       end
     end
   end

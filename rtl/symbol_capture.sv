@@ -21,6 +21,7 @@ module symbol_capture
   output logic [255:0]                capture_write_data,
   output logic [1:0]                  half_full,
   input  logic [1:0]                  half_release,
+  input  logic [TAG_SLOTS-1:0]        tag_release,
   output logic [1:0][1:0]             half_slot,
   output logic [1:0][7:0]             half_scale,
   output symbol_tag_t [TAG_SLOTS-1:0] tag_table,
@@ -136,8 +137,8 @@ module symbol_capture
   logic [2:0]  symbol_number;
   logic [4:0]  symbol_slot_index;
   logic [11:0] symbol_frame;
-  logic [1:0]  symbol_count;
   logic [1:0]  current_tag;
+  logic        tag_assigned;       // current_tag was free at the symbol start
   logic [7:0]  reference_sequence;
 
   // EVALUATION
@@ -166,6 +167,7 @@ module symbol_capture
   logic       next_half;
   logic       capture_half;
   logic       capturing;
+  logic       finish_window;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -176,7 +178,44 @@ module symbol_capture
   end
 
   assign half_free   = !half_full[next_half] && !release_seen[next_half];
-  assign capture_now = in_window && ((window_sample == 10'd0) ? half_free : capturing);
+  assign capture_now = in_window && ((window_sample == 10'd0) ? half_free && tag_assigned : capturing);
+
+  // TAG ENTRIES
+  // An entry is held by the window being captured and, from the full half on, until the packetizer has taken
+  // the last PRB of carrier 7, which is the last read of the tag. A window abandoned by a restart holds its
+  // entry only through capturing, so it frees it without a separate release.
+  logic [TAG_SLOTS-1:0] tag_in_use;
+  logic [TAG_SLOTS-1:0] tag_free;
+  logic [1:0]           free_tag;
+  logic                 tag_available;
+
+  always_comb begin
+    for (int t = 0; t < TAG_SLOTS; t++) begin
+      tag_free[t] = !tag_in_use[t] && !(capturing && half_slot[capture_half] == 2'(t));
+    end
+    free_tag = 2'd0;
+    for (int t = TAG_SLOTS - 1; t >= 0; t--) begin
+      if (tag_free[t]) begin
+        free_tag = 2'(t);
+      end
+    end
+  end
+
+  assign tag_available = |tag_free;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tag_in_use <= '0;
+    end else begin
+      for (int t = 0; t < TAG_SLOTS; t++) begin
+        if (tag_release[t]) begin
+          tag_in_use[t] <= 1'b0;
+        end else if (finish_window && half_slot[capture_half] == 2'(t)) begin
+          tag_in_use[t] <= 1'b1;
+        end
+      end
+    end
+  end
 
   // REFERENCE POSITION
   logic [3:0]  reference_position;
@@ -210,7 +249,6 @@ module symbol_capture
 
   // CONTROL
   logic [2:0] rotate_carrier;
-  logic       finish_window;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -230,8 +268,8 @@ module symbol_capture
       symbol_number      <= 3'd0;
       symbol_slot_index  <= 5'd0;
       symbol_frame       <= 12'd0;
-      symbol_count       <= 2'd0;
       current_tag        <= 2'd0;
+      tag_assigned       <= 1'b0;
       reference_sequence <= 8'd0;
       symbol_start       <= 1'b0;
       rotate_carrier     <= 3'd0;
@@ -317,8 +355,8 @@ module symbol_capture
             symbol_number     <= start_symbol;
             symbol_slot_index <= slot_index;
             symbol_frame      <= frame_count;
-            current_tag       <= symbol_count;
-            symbol_count      <= symbol_count + 2'd1;
+            current_tag       <= free_tag;
+            tag_assigned      <= tag_available;
             symbol_start      <= 1'b1;
             state             <= SLIP_WAIT;
           end else if (capture_now) begin
@@ -355,7 +393,7 @@ module symbol_capture
           end
 
           for (int t = 0; t < TAG_SLOTS; t++) begin
-            if (current_tag == 2'(t)) begin
+            if (tag_assigned && current_tag == 2'(t)) begin
               tag_table[t] <= tag_next;
             end
           end
@@ -540,5 +578,7 @@ module symbol_capture
   end
 
   assert property (@(posedge clk) disable iff (rst) !capture_write_request || !half_full[capture_write_macro[2]]);
+  assert property (@(posedge clk) disable iff (rst) !(state == SLIP_APPLY && tag_assigned) || tag_free[current_tag]);
+  assert property (@(posedge clk) disable iff (rst) (tag_release & ~tag_in_use) == '0);
 
 endmodule

@@ -126,6 +126,7 @@ module uplink_converter
   logic [255:0]               capture_write_data;
   logic [1:0]                 half_full;
   logic [1:0]                 half_release;
+  logic [TAG_SLOTS-1:0]       tag_release;
   logic [1:0][1:0]            half_slot;
   logic [1:0][7:0]            half_scale;
   symbol_tag_t [TAG_SLOTS-1:0] tag_table;
@@ -152,6 +153,7 @@ module uplink_converter
     .capture_write_data    (capture_write_data),
     .half_full             (half_full),
     .half_release          (half_release),
+    .tag_release           (tag_release),
     .half_slot             (half_slot),
     .half_scale            (half_scale),
     .tag_table             (tag_table),
@@ -474,6 +476,7 @@ module uplink_converter
     .prb_first      (prb_first),
     .prb_last       (prb_last),
     .tag_table      (tag_table),
+    .tag_release    (tag_release),
     .response_valid (response_valid),
     .response_ready (response_ready),
     .response_data  (response_data),
