@@ -308,7 +308,7 @@ Registers are 32 bits at word addresses. Unused bits read 0.
      - DROPPED_SYMBOLS
      - RO
      - 0
-     - symbols dropped for want of a free capture half
+     - symbols dropped for want of a free capture half or tag entry
    * - 0x23
      - SLIPS
      - RO

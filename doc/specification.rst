@@ -144,12 +144,18 @@ from counter value ``start + CP`` onward. So the window and all later symbol bou
 one in the same tag.
 
 Symbol tag
-   At each symbol start ``symbol_capture`` writes one of four tag entries, named by a 2-bit slot index that travels with the
-   symbol through every unit. The tag holds the loop's tau, the frame, subframe, slot and symbol numbers, the reference flag
-   (the reference mask bit of the position), the sequence slope of the position, the reference sequence number (8 bits,
-   the count of reference positions before this symbol, captured or not), the PRB range, the stream ID base, the
-   estimator threshold, the configuration epoch (see Configuration) and the alignment count (see Pairing). Neither the
-   sequence number nor the slot index is reset by a restart. No unit reads the live configuration for a symbol's processing.
+   At each symbol start ``symbol_capture`` writes the tag into the lowest-numbered of four entries that is free. Its 2-bit
+   slot index travels with the symbol through every unit. The tag holds the loop's tau, the frame, subframe, slot and symbol
+   numbers, the reference flag (the reference mask bit of the position), the sequence slope of the position, the reference
+   sequence number (8 bits, the count of reference positions before this symbol, captured or not), the PRB range, the
+   stream ID base, the estimator threshold, the configuration epoch (see Configuration) and the alignment count (see
+   Pairing). The sequence number is not reset by a restart. No unit reads the live configuration for a symbol's processing.
+
+   An entry is in use from the first sample of a captured window until the packetizer takes the last PRB of carrier 7,
+   because the packetizer's header is the last read of a tag. ``symbol_capture`` keeps one in-use bit per entry, and the
+   packetizer clears it with a one-cycle release pulse. Both are on clk_q, so the release crosses no clock. A window
+   abandoned by a restart frees its entry at once. An entry in use is never written. If all four are in use at a symbol
+   start, no tag is written and the window is dropped (see Ownership).
 
 Capture
 -------
@@ -174,8 +180,9 @@ Ownership
    stage 0 of the eighth transform has read the half. The free-half test is made at the window's first sample. A window
 abandoned by a restart leaves its half free and is not counted as dropped. A window that starts while no half is free is
 dropped whole: none of its
-   samples are stored, no transforms or packets are made for it, and the dropped-symbol counter increments. Its tag entry is
-   still written, and its reference position still increments the reference sequence number.
+   samples are stored, no transforms or packets are made for it, and the dropped-symbol counter increments. It holds no tag
+   entry, and its reference position still increments the reference sequence number. A window whose symbol start found no
+   free tag entry is dropped in the same way.
 
 Transform
 ---------
