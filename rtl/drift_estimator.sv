@@ -70,8 +70,7 @@ module drift_estimator
   logic        tap_reference;
   logic [15:0] tap_slope;
   logic [7:0]  tap_sequence;
-  logic [3:0]  tap_epoch;
-  logic [3:0]  tap_alignment;
+  logic        tap_store_only;
   logic [23:0] tap_threshold;
 
   assign bins_tag = tag_table[bins_slot];
@@ -93,22 +92,20 @@ module drift_estimator
       tap_reference <= bins_tag.reference;
       tap_slope <= bins_tag.sequence_slope;
       tap_sequence <= bins_tag.reference_sequence;
-      tap_epoch <= bins_tag.epoch;
-      tap_alignment <= bins_tag.alignment;
+      tap_store_only <= bins_tag.store_only;
       tap_threshold <= bins_tag.threshold;
     end
   end
 
   // PAIRING
   // A symbol begins with the first pair of carrier 0 and ends with the last pair of carrier 7. A
-  // reference symbol is paired when the store holds the reference just before it in the same epoch.
-  // The store is invalid while it is being written, and a restart drops the symbol in progress.
+  // reference symbol is paired when the store holds the reference just before it and its tag is not
+  // marked store-only. The store is invalid while it is being written, and a restart drops the symbol
+  // in progress.
   logic       symbol_begin;
   logic       symbol_end;
   logic       store_valid;
   logic [7:0] store_sequence;
-  logic [3:0] store_epoch;
-  logic [3:0] store_alignment;
   logic       store_match;
   logic       symbol_store;
   logic       symbol_paired;
@@ -119,8 +116,7 @@ module drift_estimator
 
   assign symbol_begin = tap_valid && tap_first && tap_carrier == 3'd0;
   assign symbol_end = tap_valid && tap_last && tap_carrier == 3'd7;
-  assign store_match = store_valid && store_sequence + 8'd1 == tap_sequence && store_epoch == tap_epoch
-                       && store_alignment == tap_alignment;
+  assign store_match = store_valid && store_sequence + 8'd1 == tap_sequence && !tap_store_only;
   assign pair_store = !restart_event && (symbol_begin ? tap_reference : symbol_store);
   assign pair_paired = !restart_event && (symbol_begin ? tap_reference && store_match : symbol_paired);
   assign pair_parity = symbol_begin ? !symbol_parity : symbol_parity;
@@ -129,8 +125,6 @@ module drift_estimator
     if (rst) begin
       store_valid <= 1'b0;
       store_sequence <= '0;
-      store_epoch <= '0;
-      store_alignment <= '0;
       symbol_store <= 1'b0;
       symbol_paired <= 1'b0;
       symbol_parity <= 1'b0;
@@ -140,8 +134,6 @@ module drift_estimator
       end else if (symbol_end && pair_store) begin
         store_valid <= 1'b1;
         store_sequence <= tap_sequence;
-        store_epoch <= tap_epoch;
-        store_alignment <= tap_alignment;
       end else if (symbol_begin && tap_reference) begin
         store_valid <= 1'b0;
       end

@@ -104,17 +104,6 @@ module symbol_capture
     end
   end
 
-  // Every restart starts a new alignment, so a reference symbol never pairs with one captured before it.
-  logic [3:0] alignment_count;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      alignment_count <= '0;
-    end else if (restart_now) begin
-      alignment_count <= alignment_count + 4'd1;
-    end
-  end
-
   // SAMPLE COUNTER
   // The counter is split into frame, slot of the frame and sample of the slot, and holds the value
   // that the next accepted instant takes.
@@ -187,6 +176,28 @@ module symbol_capture
   assign reference_mask     = live_config.reference_mask;
   assign reference_flag     = reference_mask[reference_position];
 
+  // STORE-ONLY FLAG
+  // A restart or a new epoch sets the flag and each reference tag clears it, so any number of changes
+  // breaks the next pair. The epoch is compared with its value one cycle earlier, which sees each
+  // increment in the cycle that the new configuration first reaches the tag.
+  logic [3:0] epoch_seen;
+  logic       epoch_changed;
+  logic       reference_tagged;
+  logic       store_only;
+
+  assign epoch_changed    = live_config.epoch != epoch_seen;
+  assign reference_tagged = state == SLIP_APPLY && reference_flag;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      epoch_seen <= 4'd0;
+      store_only <= 1'b1;
+    end else begin
+      epoch_seen <= live_config.epoch;
+      store_only <= restart_now || ((store_only || epoch_changed) && !reference_tagged);
+    end
+  end
+
   // SYMBOL TAG
   symbol_tag_t tag_next;
 
@@ -204,8 +215,7 @@ module symbol_capture
     tag_next.prb_count          = live_config.prb_count;
     tag_next.stream_base        = live_config.stream_base;
     tag_next.threshold          = live_config.threshold;
-    tag_next.epoch              = live_config.epoch;
-    tag_next.alignment          = alignment_count;
+    tag_next.store_only         = store_only || epoch_changed;
   end
 
   // CONTROL

@@ -19,8 +19,7 @@ package uplink_pkg;
     logic [5:0]  prb_count;
     logic [15:0] stream_base;
     logic [23:0] threshold;
-    logic [3:0]  epoch;
-    logic [3:0]  alignment;           // count of CPRI restarts
+    logic        store_only;          // restart or new epoch since the last reference tag
   } symbol_tag_t;
 
   // CONFIGURATION
