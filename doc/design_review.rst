@@ -110,7 +110,9 @@ gate copies on a balanced core_clk distribution) was read in the same way, and D
        store, so the symbol is stored as valid, and the first reference symbol after relock pairs with it across the gap,
        since the sequence number does not count positions while the counter is unlocked.
      - serious
-     - A 4-bit alignment count in the tag, incremented at each restart. Symbols of different alignments never pair.
+     - A store-only flag, set at each restart and each new epoch and cleared by each reference tag, so the first reference
+       symbol captured after a restart only stores. A 4-bit alignment count compared at the estimator wrapped after sixteen
+       restarts.
      - bench ``reference_restart``
    * - DR-12
      - A flop divider behind the first tree stage puts its clock-to-out (89 to 103 ps at SS) and the bypass mux (about 50 ps)

@@ -148,8 +148,8 @@ Symbol tag
    symbol through every unit. The tag holds the loop's tau, the frame, subframe, slot and symbol numbers, the reference flag
    (the reference mask bit of the position), the sequence slope of the position, the reference sequence number (8 bits,
    the count of reference positions before this symbol, captured or not), the PRB range, the stream ID base, the
-   estimator threshold, the configuration epoch (see Configuration) and the alignment count (see Pairing). Neither the
-   sequence number nor the slot index is reset by a restart. No unit reads the live configuration for a symbol's processing.
+   estimator threshold and the store-only flag (see Pairing). Neither the sequence number nor the slot index is reset by
+   a restart. No unit reads the live configuration for a symbol's processing.
 
 Capture
 -------
@@ -255,14 +255,18 @@ CORDIC
    2^24.6.
 
 Pairing
-   The reference memory holds one reference symbol: its corrected bins (index m, 16+16 bits), its reference sequence number,
-   its configuration epoch and its alignment count. A reference symbol is paired, and gives an estimate, only when the stored
-   one is valid, its sequence number is exactly one less, and its epoch and alignment count are the same. Every captured
-   reference symbol is then stored. After reset, a restart of the CPRI alignment, a dropped reference symbol or a
-   configuration change of epoch, the next reference symbol only stores. The alignment count (4 bits in the tag) increments
-   at every restart, so a symbol captured before a restart never pairs with one captured after it, whatever order they reach
-   the estimator in. A restart also invalidates the store and drops the estimator's symbol in progress. Each position has
-   its own sequence slope, so alternating sequences pair normally.
+   The reference memory holds one reference symbol: its corrected bins (index m, 16+16 bits) and its reference sequence
+   number. A reference symbol is paired, and gives an estimate, only when the stored one is valid, its sequence number is
+   exactly one less, and the symbol's own tag does not carry the store-only flag. Every captured reference symbol is then
+   stored. After reset, a restart of the CPRI alignment, a dropped reference symbol or a configuration change of epoch, the
+   next reference symbol only stores. Each position has its own sequence slope, so alternating sequences pair normally.
+
+   ``symbol_capture`` keeps the store-only flag on clk_q. Reset, every restart and every new configuration epoch set it,
+   and the tag of each reference symbol takes it and clears it. A tag takes the flag together with the configuration that
+   it copies: a change applied before the tag is written marks that tag, and a change applied later marks the next
+   reference tag. So any number of changes or restarts between two reference symbols marks the second, and a symbol
+   captured before a restart never pairs with one captured after it, whatever order they reach the estimator in. A
+   restart also invalidates the store and drops the estimator's symbol in progress.
 
 Pacing
    On a reference symbol the correction unit sends at most one pair every fourth clk_h cycle, so the estimator needs one
