@@ -565,6 +565,28 @@ def check_case_registers(name, result):
            "0 wrong", wrong == 0)
 
 
+def check_case_pairing(name, result):
+    """Which reference symbols pair, recomputed from the tags, the request packets and the restarts."""
+    final = result["model"]
+    restarts = [cycle for cycle, kind, _ in final.history if kind == "restart"]
+    changes = [packet["cycle"] for packet in final.requests_all if packet["valid"] and packet["kind"] == 1
+               and any(address == 0x03 or 0x10 <= address <= 0x1D for address, _ in packet["registers"])]
+    wrong = 0
+    pairs = 0
+    previous = None
+    for tag in final.tags:
+        if not tag["reference"]:
+            continue
+        if "estimator" in tag:
+            expected = (previous is not None and "estimator" in previous
+                        and not any(previous["cycle"] < cycle <= tag["cycle"] for cycle in restarts + changes))
+            wrong += expected != (tag["estimator"] is not None)
+            pairs += tag["estimator"] is not None
+        previous = tag
+    record("%s: reference pairs recomputed from changes and restarts" % name, "%d pairs, %d wrong" % (pairs, wrong),
+           "0 wrong", wrong == 0)
+
+
 def check_known_drift():
     """A long run at a constant known drift: the loop must lock its frequency and slip the right way."""
     c = make_cases.Case("known_drift", seed=5, hyperframe=900 * 150 + 1)
@@ -630,6 +652,7 @@ def main():
             check_case_physics(name, result, packets)
             check_case_estimates(name, result, noise_free, low_snr_rms)
             check_case_registers(name, result)
+            check_case_pairing(name, result)
             check_case_files(name, result)
         check_known_drift()
     failed = [entry for entry in RESULTS if not entry[3]]

@@ -517,6 +517,7 @@ class UplinkModel:
         self.registers = staged
         if writes_epoch:
             self.epoch = (self.epoch + 1) % 16
+            self.changes += 1
         self._note("configuration", packet["cycle"])
 
     def register_value(self, address):
@@ -560,6 +561,7 @@ class UplinkModel:
         self.pending = []
         self.store = None
         self.alignment_count = (self.alignment_count + 1) % 16
+        self.changes += 1
         self._note("restart", cycle)
 
     def _loop_step(self, start_number):
@@ -616,7 +618,7 @@ class UplinkModel:
             "cp": cp, "reference": reference, "slope": signed(self.registers[0x10 + position], 16),
             "sequence": sequence, "prb_first": prb & 0x3F, "prb_count": (prb >> 8) & 0x3F,
             "stream_id": self.registers[0x04], "epoch": self.epoch, "threshold": self.registers[0x06],
-            "alignment": self.alignment_count,
+            "alignment": self.alignment_count, "changes": self.changes,
             "window_start": counter + cp, "captured": None,
         }
         self.tags.append(tag)
@@ -635,17 +637,19 @@ class UplinkModel:
         tag["shift_counts"] = shifts.tolist()
         estimator = None
         if tag["reference"]:
+            # Epoch changes and restarts are counted without wrapping, so any number of them between two
+            # reference symbols breaks the pair, where the 4-bit epoch and alignment count would match again.
             store = self.store
-            if (store is not None and store["sequence"] == (tag["sequence"] - 1) % 256 and store["epoch"] == tag["epoch"]
-                    and store["alignment"] == tag["alignment"]):
+            if (store is not None and store["sequence"] == (tag["sequence"] - 1) % 256
+                    and store["changes"] == tag["changes"]):
                 numerator, count, detail = estimate_sums(yi, yq, store["i"], store["q"], tag["slope"], tag["threshold"])
                 estimate = slope_estimate(numerator, count)
                 estimator = {"numerator": numerator, "count": count, "estimate": estimate, "detail": detail,
                              "paired_with": store["number"]}
                 if estimate is not None:
                     self.pending.append((tag["number"] + 2, estimate, tag["done"]))
-            self.store = {"i": yi, "q": yq, "sequence": tag["sequence"], "epoch": tag["epoch"],
-                          "alignment": tag["alignment"], "number": tag["number"]}
+            self.store = {"i": yi, "q": yq, "sequence": tag["sequence"], "changes": tag["changes"],
+                          "number": tag["number"]}
         tag["estimator"] = estimator
         if self.keep_values:
             tag["values"] = {"capture": (xi, xq), "flags": flags, "bins": (bins_i, bins_q), "corrected": (yi, yq)}
@@ -679,6 +683,7 @@ class UplinkModel:
         self.aligned = False
         self.reference_sequence = 0
         self.alignment_count = 0
+        self.changes = 0
         self.sequence_ids = [0] * CARRIERS
         self.start_number = 0
         self.in_progress = None
