@@ -442,6 +442,55 @@ def reference_restart():
     return c
 
 
+@case
+def uplane_header():
+    c = Case("uplane_header", seed=121, hyperframe=2500 * 150 + 21)
+    c.registers = configuration(c.mask, prb=(13, 37), stream_id=0x0A00, kp=0x4000, kf=0x0800, threshold=0x4000)
+    c.noise = 30.0
+    c.drift = linear_drift(c.symbol(0), 0.02)
+    c.end = ("trailing", 2, TRAILING)
+    c.symbols_needed = 3
+    return c
+
+
+def range_writes(cycle, values, first_tag):
+    beats = []
+    for offset, value in enumerate(values):
+        beats += write_packet(cycle, [(0x03, value)], tag=first_tag + offset)
+    return beats
+
+
+@case
+def epoch_wrap():
+    c = Case("epoch_wrap", seed=101, hyperframe=1777 * 150 + 27)
+    c.mask = [0, 3, 6, 9, 12]
+    c.registers = configuration(c.mask, prb=(0, 25), stream_id=0x0800, kp=0xFFFF, kf=0x4000, threshold=0x100)
+    c.noise = 30.0
+    c.drift = linear_drift(c.symbol(0), 0.01)
+    c.prb_schedule = [(0, 0, 25), (c.symbol(2), 25, 25)]
+    c.timed = [((0, "end", 15.0), lambda cycle: range_writes(cycle, [0x1900] * 15 + [0x1919], 0x10))]
+    c.checks = [((0, "end", 45.0), address) for address in (0x03, 0x20)] + \
+        checks_at(4, 0.3, LOOP_REGISTERS) + checks_at(7, 0.3, LOOP_REGISTERS)
+    c.end = ("trailing", 7, 600)
+    c.symbols_needed = 8
+    return c
+
+
+@case
+def restart_wrap():
+    c = Case("restart_wrap", seed=111, hyperframe=3333 * 150 + 47)
+    c.mask = [0, 2, 4, 6, 8, 10, 12]
+    c.ues = [dict(ue, prbs=prbs) for ue, prbs in zip(DEFAULT_UES, (range(0, 12), range(12, 24), range(24, 42),
+                                                                    range(42, 50)))]
+    c.registers = configuration(c.mask, stream_id=0x0900, kp=0xFFFF, kf=0x4000, threshold=0)
+    c.noise = 30.0
+    c.drift = linear_drift(c.symbol(0), 0.02)
+    c.checks = checks_at(2, 0.3, LOOP_REGISTERS)
+    c.end = ("trailing", 3, 96)
+    c.symbols_needed = 4
+    return c
+
+
 def main():
     parser = argparse.ArgumentParser(description="Writes the test cases of tests/cases from the model.")
     parser.add_argument("names", nargs="*", help="cases to write (all when none)")
