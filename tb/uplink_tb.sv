@@ -105,12 +105,14 @@ module uplink_tb;
 
   // RUN STATE
   string test_name;
+  string test_list;
   string case_name;
   int    seed;
   real   core_period;
   int    errors;
   int    checks_done;
   bit    finished;
+  int    watchdog_generation;
 
   // CASE FILES
   logic [36:0]  cpri_words [CPRI_DEPTH];
@@ -145,6 +147,7 @@ module uplink_tb;
   int           stream_position;
   real          stream_start_time;
   bit           cpri_garbage;
+  int           restart_bursts;         // short alignments sent right after the last case word
   int           stall_next;
   bit           case_stall;
   int           check_next;
@@ -189,6 +192,18 @@ module uplink_tb;
   bit           receiver_in_reset;
   bit           out_waiting;
   logic [73:0]  out_waiting_beat;
+  bit           compare_payload;
+
+  // U-PLANE HEADER CHECKS
+  bit           header_checks;
+  logic [7:0]   header_bytes[$];
+  int           header_first;           // configured PRB range
+  int           header_count;
+  int           header_packets;
+  int           header_symbol;          // frame, subframe and symbol of the last carrier-0 packet as one count
+  int           header_carrier;
+  bit           header_first_half;
+  bit           header_second_half;
 
   // READY CONTROL
   bit           script_stall;
@@ -373,12 +388,10 @@ module uplink_tb;
 
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 1.0;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+    if (!$value$plusargs("test=%s", test_list))
+      test_list = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    if (!$value$plusargs("case=%s", case_name))
-      case_name = default_case(test_name);
     void'($urandom(seed));
     cpri_phase = real'($urandom_range(7000, 100)) / 1000.0;
     pkt_phase = real'($urandom_range(2400, 100)) / 1000.0;
@@ -395,19 +408,71 @@ module uplink_tb;
       end
     join_none
 
-    $display("RUN %s case %s seed %0d core period %0.3f ns", test_name, case_name, seed, core_period);
-    case (test_name)
-      "workload":          workload_run();
-      "resets":            resets_run();
-      "reference_restart": reference_restart_run();
-      "backpressure":      backpressure_run();
-      "registers":         registers_run();
-      "config_change", "dropped_reference", "misaligned", "tone_full_scale", "drift_low_snr", "slips_both":
-                           case_run();
-      default:             fail($sformatf("unknown test %s", test_name));
-    endcase
+    // a comma-separated list runs its tests in turn
+    begin
+      string tests[$];
+      int    from;
+
+      from = 0;
+      for (int i = 0; i <= test_list.len(); i++) begin
+        if (i == test_list.len() || test_list[i] == ",") begin
+          tests.push_back(test_list.substr(from, i - 1));
+          from = i + 1;
+        end
+      end
+      foreach (tests[i]) begin
+        if (i > 0)
+          next_test();
+        test_name = tests[i];
+        if (tests.size() > 1 || !$value$plusargs("case=%s", case_name))
+          case_name = default_case(test_name);
+        $display("RUN %s case %s seed %0d core period %0.3f ns", test_name, case_name, seed, core_period);
+        run_test(test_name);
+        $display("TEST %s ends at %0.1f us with %0d errors so far", test_name, $realtime / US, errors);
+      end
+    end
     finish_run();
   end
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":          workload_run();
+      "resets":            resets_run();
+      "reference_restart", "restart_wrap":
+                           reference_restart_run();
+      "backpressure":      backpressure_run();
+      "registers":         registers_run();
+      "uplane_header":     uplane_header_run();
+      "config_change", "dropped_reference", "misaligned", "tone_full_scale", "drift_low_snr", "slips_both",
+      "epoch_wrap":        case_run();
+      default:             fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // Between the tests of one run all three resets are held for 2 us, so the next test starts as from power-up.
+  task automatic next_test();
+    int kept_errors;
+    int kept_checks;
+
+    stop_stream();
+    core_rst_n = 1'b0;
+    core_reset_time = $realtime;
+    cpri_rst_n = 1'b0;
+    pkt_rst_n = 1'b0;
+    pkt_reset_time = $realtime;
+    input_reset_edges = 0;
+    output_reset_edges = 0;
+    wait_ns(2.0 * US);
+    kept_errors = errors;
+    kept_checks = checks_done;
+    watchdog_generation++;
+    reads_waiting.delete();
+    bench_queue.delete();
+    forbidden_tags.delete();
+    initialize_state();
+    errors = kept_errors;
+    checks_done = kept_checks;
+  endtask
 
   // The backpressure run drives the dropped_reference stream, whose stalls are a 30 us one that loses nothing
   // and a far longer one that drops whole symbols, with random short stalls added on top.
@@ -429,6 +494,7 @@ module uplink_tb;
     stream_position = -1;
     stream_start_time = 0.0;
     cpri_garbage = 0;
+    restart_bursts = 0;
     stall_next = 0;
     case_stall = 0;
     check_next = 0;
@@ -466,6 +532,16 @@ module uplink_tb;
     responses_taken = 0;
     receiver_in_reset = 1;
     out_waiting = 0;
+    compare_payload = 1;
+    header_checks = 0;
+    header_bytes.delete();
+    header_first = 0;
+    header_count = 50;
+    header_packets = 0;
+    header_symbol = -1;
+    header_carrier = 0;
+    header_first_half = 0;
+    header_second_half = 0;
     script_stall = 0;
     random_stalls = 0;
     random_count = 0;
@@ -497,6 +573,12 @@ module uplink_tb;
         {cpri_rx_sync, cpri_rx_k, cpri_rx_data} <= cpri_words[stream_next];
         if (stream_next == 0)
           stream_start_time = $realtime;
+      end else if (stream_next < cpri_lines + 4 * restart_bursts) begin
+        case ((stream_next - cpri_lines) % 4)
+          0:       {cpri_rx_sync, cpri_rx_k, cpri_rx_data} <= {1'b1, 4'b0001, 32'h0000_00BC};
+          3:       {cpri_rx_sync, cpri_rx_k, cpri_rx_data} <= '0;
+          default: {cpri_rx_sync, cpri_rx_k, cpri_rx_data} <= {1'b1, 4'b0000, 32'h0};
+        endcase
       end else begin
         {cpri_rx_sync, cpri_rx_k, cpri_rx_data} <= '0;
       end
@@ -862,7 +944,13 @@ module uplink_tb;
     held_at_core_reset = 0;
 
     case (out_kind)
-      KIND_UPLANE:   uplane_beat(beat);
+      KIND_UPLANE: begin
+        uplane_beat(beat);
+        if (header_checks)
+          for (int k = 0; k < 8; k++)
+            if (beat[71 - k])
+              header_bytes.push_back(beat[63 - 8 * k -: 8]);
+      end
       KIND_RESPONSE: response_beat(beat);
       default:       ;
     endcase
@@ -877,6 +965,7 @@ module uplink_tb;
 
   // U-PLANE CHECKS
   function automatic void uplane_open(logic [72:0] beat);
+    header_bytes.delete();
     if (uplane_forbidden)
       fail("U-plane packet after core_rst_n before any new CPRI stream was sent");
     if (skip_allowed) begin
@@ -900,7 +989,7 @@ module uplink_tb;
       key = identity_of(beat[63:0]);
       if (!packet_by_identity.exists(key)) begin
         fail($sformatf("U-plane packet after pkt_rst_n has a header (frame %0d, subframe %0d, slot %0d, symbol %0d, section %0d) that no expected packet has",
-                       beat[55:48], beat[47:44], beat[39:38], beat[37:32], beat[31:20]));
+                       beat[55:48], beat[47:44], {beat[43:40], beat[39:38]}, beat[37:32], beat[31:20]));
         out_packet = -2;
         skip_allowed = 0;
         return;
@@ -916,7 +1005,7 @@ module uplink_tb;
       compare_uplane(p, 1, beat);
       return;
     end
-    if (out_packet >= 0)
+    if (out_packet >= 0 && compare_payload)
       compare_uplane(out_packet, out_beat, beat);
   endfunction
 
@@ -966,9 +1055,11 @@ module uplink_tb;
       skip_allowed = 0;
       return;
     end
+    if (header_checks)
+      check_uplane_header();
     if (out_packet < 0)
       return;
-    if (out_beat != packet_beats[out_packet] - 1)
+    if (compare_payload && out_beat != packet_beats[out_packet] - 1)
       fail($sformatf("packet %0d (symbol %0d, carrier %0d) has %0d beats, expected %0d", out_packet,
                      packet_symbol[out_packet], packet_carrier[out_packet], out_beat + 1, packet_beats[out_packet]));
     next_packet = out_packet + 1;
@@ -979,6 +1070,80 @@ module uplink_tb;
         latency_max = latency;
       symbols_done++;
     end
+  endfunction
+
+  // Checks the O-RAN fields of a whole U-plane packet from its bytes alone: the 18-byte header, one udCompParam
+  // every 28 bytes from byte 18, slotId 0 (one slot per 1 ms subframe at 15 kHz) and symbols in order.
+  function automatic void check_uplane_header();
+    int    length;
+    int    count;
+    int    first;
+    int    section;
+    int    slot;
+    int    symbol;
+    int    symbol_count;
+    string where;
+
+    length = header_bytes.size();
+    header_packets++;
+    checks_done++;
+    if (length < 18) begin
+      fail($sformatf("U-plane packet %0d has %0d bytes, fewer than its 18-byte header", header_packets - 1, length));
+      return;
+    end
+    section = {header_bytes[12], header_bytes[13][7:4]};
+    first = {header_bytes[13][1:0], header_bytes[14]};
+    count = header_bytes[15];
+    slot = {header_bytes[10][3:0], header_bytes[11][7:6]};
+    symbol = header_bytes[11][5:0];
+    where = $sformatf("U-plane packet %0d (frame %0d, subframe %0d, byte 11 0x%02h, section %0d)", header_packets - 1,
+                      header_bytes[9], header_bytes[10][7:4], header_bytes[11], section);
+
+    // lengths and fixed fields
+    if (length != 18 + 28 * count)
+      fail($sformatf("%s: %0d bytes, expected 18 + 28 x %0d = %0d", where, length, count, 18 + 28 * count));
+    if ({header_bytes[2], header_bytes[3]} != 16'(length - 4))
+      fail($sformatf("%s: eCPRI payload size 0x%04h, expected 0x%04h for %0d bytes", where,
+                     {header_bytes[2], header_bytes[3]}, length - 4, length));
+    if (first != header_first || count != header_count)
+      fail($sformatf("%s: startPrbu %0d and numPrbu %0d, configured %0d PRBs from PRB %0d", where, first, count,
+                     header_count, header_first));
+    if (header_bytes[1] != 8'h00 || header_bytes[7] != 8'h80 || header_bytes[8] != 8'h10)
+      fail($sformatf("%s: bytes 1, 7 and 8 are %02h %02h %02h, expected 00 80 10", where, header_bytes[1],
+                     header_bytes[7], header_bytes[8]));
+    if (header_bytes[16] != 8'h91)
+      fail($sformatf("%s: udCompHdr (byte 16) 0x%02h, expected 0x91", where, header_bytes[16]));
+    if (header_bytes[17] != 8'h00)
+      fail($sformatf("%s: reserved byte 17 is 0x%02h", where, header_bytes[17]));
+    for (int p = 0; p < count && 18 + 28 * p < length; p++) begin
+      if (header_bytes[18 + 28 * p][7:4] != 4'h0) begin
+        fail($sformatf("%s: udCompParam of PRB %0d (byte %0d) is 0x%02h, whose reserved upper bits must be 0", where,
+                       p, 18 + 28 * p, header_bytes[18 + 28 * p]));
+        break;
+      end
+    end
+
+    // slot and symbol numbers
+    if (slot != 0)
+      fail($sformatf("%s: slotId %0d, expected 0", where, slot));
+    if (symbol > 13)
+      fail($sformatf("%s: startSymbolId %0d beyond 13", where, symbol));
+    symbol_count = (int'(header_bytes[9]) * 10 + int'(header_bytes[10][7:4])) * 14 + symbol;
+    if (section == 0) begin
+      if (header_symbol >= 0 && symbol_count != (header_symbol + 1) % (256 * 140))
+        fail($sformatf("%s: symbol follows frame %0d, subframe %0d, symbol %0d", where, header_symbol / 140,
+                       header_symbol / 14 % 10, header_symbol % 14));
+      header_symbol = symbol_count;
+      header_carrier = 0;
+    end else begin
+      header_carrier++;
+      if (section != header_carrier || symbol_count != header_symbol)
+        fail($sformatf("%s: expected section %0d of the symbol before", where, header_carrier));
+    end
+    if (symbol < 7)
+      header_first_half = 1;
+    else
+      header_second_half = 1;
   endfunction
 
   // READ RESPONSE CHECKS
@@ -1277,11 +1442,16 @@ module uplink_tb;
   endtask
 
   task automatic start_watchdog(real limit);
+    int generation;
+
+    generation = watchdog_generation;
     fork
       begin
         #(limit);
-        fail($sformatf("watchdog: run not finished after %0.1f us", limit / US));
-        finish_run();
+        if (generation == watchdog_generation) begin
+          fail($sformatf("watchdog: run not finished after %0.1f us", limit / US));
+          finish_run();
+        end
       end
     join_none
   endtask
@@ -1345,6 +1515,40 @@ module uplink_tb;
     random_input_gaps = 1;
     start_stream(1);
     finish_case(1);
+  endtask
+
+  // The header is judged from the port alone, against the PRB range that the case writes, and the payload is not
+  // compared with the model.
+  task automatic uplane_header_run();
+    int writes;
+
+    load_case(case_name);
+    writes = 0;
+    for (int i = 0; i + 1 < request_lines; i++) begin
+      if (request_beats[i][63:56] == 8'h01 && !request_beats[i][72]) begin
+        for (int b = i + 1; b < request_lines; b++) begin
+          if (request_beats[b][63:48] == REG_PRB_RANGE) begin
+            header_first = int'(request_beats[b][5:0]);
+            header_count = int'(request_beats[b][13:8]);
+            writes++;
+          end
+          if (request_beats[b][72])
+            break;
+        end
+      end
+    end
+    if (writes > 1)
+      fail($sformatf("case %s writes PRB_RANGE %0d times, where the header test takes one range", case_name, writes));
+    header_checks = 1;
+    compare_payload = 0;
+    start_watchdog(real'(run_cycles) * CPRI_PERIOD + 400.0 * US);
+    power_up(0);
+    start_stream(1);
+    finish_case(0);
+    expect_equal("U-plane packets with their header checked", header_packets, packet_count);
+    if (!header_first_half || !header_second_half)
+      fail($sformatf("symbols of %s only in the %s half of a subframe", case_name,
+                     header_first_half ? "first" : "second"));
   endtask
 
   task automatic registers_run();
@@ -1527,18 +1731,27 @@ module uplink_tb;
   // first and the symbol must only be stored. The stream is then sent again at once without any reset, and
   // the timed loop checks of the replay must read as from a fresh start: a stored estimate would be waiting
   // in the loop by the replay's second symbol start and would be applied there.
+  // In restart_wrap fifteen short alignments follow the last word at once, and the first merges with the end
+  // of the stream. With the replay's first frame that makes sixteen restarts, so a 4-bit alignment count
+  // comes back to the value of the symbol still being transformed, which the replay's first reference
+  // symbol must not pair with.
   task automatic reference_restart_run();
     real limit;
+    int  gap;
 
     load_case(case_name);
     limit = real'(run_cycles) * CPRI_PERIOD + 200.0 * US;
     start_watchdog(2.0 * limit + 400.0 * US);
+    if (test_name == "restart_wrap")
+      restart_bursts = 15;
+    gap = restart_bursts > 0 ? 4 * restart_bursts : 64;
     power_up(0);
     start_stream(1);
 
-    while (stream_next < cpri_lines + 64 && !finished)
+    while (stream_next < cpri_lines + gap && !finished)
       @(posedge cpri_clk);
     #0.1;
+    restart_bursts = 0;
     stream_next = 0;
     stream_position = -1;
     stall_next = 0;
@@ -1556,6 +1769,7 @@ module uplink_tb;
       @(posedge cpri_clk);
     expect_equal("timed checks offered in the replay", check_next, check_count);
     wait_reads_answered(20.0 * US);
+    wait_all_packets(limit);
     stop_stream();
   endtask
 
