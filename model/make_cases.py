@@ -61,6 +61,19 @@ def window_center(index):
     return signal.symbol_useful_start(index) + 512
 
 
+def window_last(index):
+    return signal.symbol_useful_start(index) + 1023
+
+
+def first_symbol_after(hyperframe):
+    """Radio symbol index of the first symbol start after the lock in a stream that begins at `hyperframe`."""
+    lock = hyperframe * 1024 + 12
+    index = int(signal.symbol_index(np.array([lock + 16]))[0])
+    while signal.symbol_useful_start(index) - (80 if index % 7 == 0 else 72) <= lock + 16:
+        index += 1
+    return index
+
+
 # CASE DESCRIPTION
 class Case:
     def __init__(self, name, seed, hyperframe, lane=0, lead_words=8):
@@ -84,16 +97,14 @@ class Case:
         self.gaps = []
         self.lane_changes = []
         self.missing = []
+        self.followers = []
+        self.length = None
         self.end = None
         self.symbols_needed = 4
         self.tune = None
 
     def first_symbol(self):
-        lock = self.hyperframe * 1024 + 12
-        index = int(signal.symbol_index(np.array([lock + 16]))[0])
-        while signal.symbol_useful_start(index) - (80 if index % 7 == 0 else 72) <= lock + 16:
-            index += 1
-        return index
+        return first_symbol_after(self.hyperframe)
 
     def symbol(self, k):
         """Radio symbol index of the k-th symbol start after the first lock."""
@@ -109,12 +120,29 @@ class Case:
         stream.gaps = list(self.gaps)
         stream.lanes += list(self.lane_changes)
         stream.missing_k28_5 = set(self.missing)
+        for cycle, hyperframe in self.followers:
+            stream.follow(cycle, hyperframe)
         return stream
+
+    def follow(self, cycle, hyperframe):
+        """Adds a new stream at input cycle `cycle` and returns a copy of it for its timing."""
+        self.followers.append((cycle, hyperframe))
+        stream = signal.CpriStream(None, hyperframe, 0, 0, 0)
+        stream.idle = cycle
+        return stream
+
+    def loss(self, cycle, k):
+        """cpri_rx_sync low for two words, k words after the word that follows input cycle `cycle`."""
+        start = cycle + 2 + k
+        self.gaps.append((start, start + 2))
+        return start
 
 
 # BUILD
 def anchor_cycle(tags, anchor):
     k, event, offset_us = anchor
+    if event == "input":
+        return int(round(k + offset_us * US))
     tag = tags[k]
     base = {"start": tag["cycle"], "end": tag.get("last_cycle")}[event]
     return int(round(base + offset_us * US))
@@ -142,6 +170,8 @@ def build(case, dump=None, keep_values=False):
     stream = case.build_stream()
     long_cycles = stream.idle + case.lead_words + (case.symbols_needed + 2) * SYMBOL_CYCLES + \
         2 * 1024 * 8 + sum(end - start for start, end in case.gaps)
+    if case.length is not None:
+        long_cycles = case.length
     words = stream.words(long_cycles)
 
     first = run_model(words, request_beats(case, None), [])
@@ -159,6 +189,8 @@ def build(case, dump=None, keep_values=False):
     kind = case.end[0]
     if kind == "window":
         end_cycle = second.tags[case.end[1]]["last_cycle"] + 2
+    elif kind == "input":
+        end_cycle = case.end[1]
     else:
         end_cycle = second.tags[case.end[1]]["cycle"] + case.end[2]
     truncated = tuple(array[:end_cycle + 1] for array in words)

@@ -156,6 +156,22 @@ class CpriStream:
         self.gaps = []
         self.missing_k28_5 = set()
         self.frames = {}
+        self.seed = seed
+        self.followers = []
+
+    def follow(self, cycle, hyperframe):
+        """A new stream of the same radio that takes over the input at `cycle`, starting with K28.5 in lane 0."""
+        stream = CpriStream(self.signal, hyperframe, 0, 0, self.seed + 2 + len(self.followers))
+        stream.idle = cycle
+        self.followers.append(stream)
+        return stream
+
+    def source_at(self, cycle):
+        source = self
+        for stream in self.followers:
+            if cycle >= stream.idle:
+                source = stream
+        return source
 
     def lane_at(self, cycle):
         lane = self.lanes[0][1]
@@ -200,15 +216,16 @@ class CpriStream:
             if any(start <= cycle < end for start, end in self.gaps):
                 continue
             sync[cycle] = 1
-            lane = self.lane_at(cycle)
+            source = self.source_at(cycle)
+            lane = source.lane_at(cycle)
             word = 0
             k_word = 0
             for position in range(4):
-                index = self.first_byte + 4 * (cycle - self.idle) + position - lane
-                if index < self.first_byte:
-                    value, k_flag = int(self.rng.integers(0, 256)), 0
+                index = source.first_byte + 4 * (cycle - source.idle) + position - lane
+                if index < source.first_byte:
+                    value, k_flag = int(source.rng.integers(0, 256)), 0
                 else:
-                    value, k_flag = self.radio_byte(index)
+                    value, k_flag = source.radio_byte(index)
                 word |= value << (8 * position)
                 k_word |= k_flag << position
             data[cycle] = word
