@@ -540,9 +540,26 @@ def check_case_files(name, result):
            not problems)
 
 
+def link_status(result):
+    """STATUS bits 1:0 against the input cycle, from a fresh ingress run: aligned, and locked from frame 3 on."""
+    ingress = model.CpriIngress()
+    frames = ingress.run(*result["words"])
+    events = ingress.alignment_events
+
+    def status(cycle):
+        before = [event for event in events if event[0] <= cycle]
+        if not before or not before[-1][1]:
+            return 0
+        gained = before[-1][0]
+        locked = any(frame["known"] and gained <= frame["instant_cycles"][0] <= cycle for frame in frames)
+        return 0x1 | (0x2 if locked else 0)
+    return status
+
+
 def check_case_registers(name, result):
     """Each timed register check recomputed from the tags and request packets, not from the register history."""
     final = result["model"]
+    status = link_status(result)
     wrong = 0
     for cycle, address, value in result["checks"]:
         started = [tag for tag in final.tags if tag["cycle"] <= cycle]
@@ -558,7 +575,7 @@ def check_case_registers(name, result):
         if address == 0x20:
             epochs = sum(1 for packet in final.requests_all if packet["cycle"] <= cycle and packet["valid"]
                          and packet["kind"] == 1 and any(a == 0x03 or 0x10 <= a <= 0x1D for a, _ in packet["registers"]))
-            expected[0x20] = 0x3 | ((epochs % 16) << 4)
+            expected[0x20] = status(cycle) | ((epochs % 16) << 4)
         if address in expected:
             wrong += expected[address] != value
     record("%s: %d register checks recomputed from tags" % (name, len(result["checks"])), "%d wrong" % wrong,

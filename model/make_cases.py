@@ -474,6 +474,50 @@ def reference_restart():
     return c
 
 
+QUIET = int(12 * US)  # sync high after a loss with no K28.5, before the next stream starts
+
+
+def next_comma_cycle(stream, cycle):
+    """Input cycle of the first K28.5 of `stream` after input cycle `cycle`."""
+    frame_bytes = model.BASIC_FRAMES_PER_HYPERFRAME * model.BYTES_PER_BASIC_FRAME
+    hyperframe = stream.first_byte // frame_bytes
+    while stream.byte_cycle(hyperframe * frame_bytes) <= cycle:
+        hyperframe += 1
+    return stream.byte_cycle(hyperframe * frame_bytes)
+
+
+@case
+def alignment_loss():
+    c = Case("alignment_loss", seed=101, hyperframe=700 * 150 + 1)
+    c.registers = ([], [])
+    stream = c.build_stream()
+    hyperframe = c.hyperframe
+    for number, k in enumerate((0, 10, 30)):
+        last = stream.instant_cycle(window_last(first_symbol_after(hyperframe)))
+        resume = c.loss(last, k) + 2
+        assert next_comma_cycle(stream, last) > resume + QUIET
+        if number < 2:
+            hyperframe += 150
+            stream = c.follow(resume + QUIET, hyperframe)
+    c.end = ("input", resume + QUIET)
+    c.length = resume + QUIET + 64
+    return c
+
+
+@case
+def loss_unlock():
+    c = Case("loss_unlock", seed=111, hyperframe=1800 * 150 + 1)
+    c.registers = ([], [])
+    stream = c.build_stream()
+    last = stream.instant_cycle(window_center(c.symbol(1)) + 3)
+    loss = c.loss(last, 0)
+    c.checks = [((loss, "input", 10.0), address) for address in (0x20, 0x24, 0x22)]
+    c.end = ("input", loss + 2 + int(16 * US))
+    c.length = c.end[1] + 64
+    assert next_comma_cycle(stream, loss) > c.end[1]
+    return c
+
+
 def main():
     parser = argparse.ArgumentParser(description="Writes the test cases of tests/cases from the model.")
     parser.add_argument("names", nargs="*", help="cases to write (all when none)")
