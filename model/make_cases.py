@@ -518,6 +518,40 @@ def loss_unlock():
     return c
 
 
+@case
+def tag_stall():
+    c = Case("tag_stall", seed=121, hyperframe=900 * 150 + 1)
+    c.registers = ([(0x05, 0)], [])
+    # Shortest stall that the drop margins allow. A start later than 5.5 us after the window lets the four carriers
+    # that the fast bound buffers free symbol 2's half before symbol 4, and the end must lie 25 to 28 us after
+    # symbol 6 starts, so that symbol 6 is dropped and symbol 7 captured in both bounds.
+    c.stalls = [((1, "end", 5.3), (5, "start", 25.0))]
+    c.end = ("trailing", 7, TRAILING)
+    c.symbols_needed = 8
+    return c
+
+
+@case
+def tag_restarts():
+    c = Case("tag_restarts", seed=131, hyperframe=1100 * 150 + 1)
+    c.prb = (5, 32)
+    c.registers = ([(0x03, 5 | (32 << 8)), (0x04, 0x4000)], [])
+    stream = c.build_stream()
+    start = stream.instant_cycle(signal.symbol_useful_start(c.symbol(1)) - 72)
+    hyperframe = c.hyperframe
+    for number in range(5):
+        loss = c.loss(start + int(2.0 * US), 0)
+        hyperframe += 150
+        stream = c.follow(loss + 2, hyperframe)
+        start = stream.instant_cycle(signal.symbol_useful_start(first_symbol_after(hyperframe)) - 72)
+        if number == 1:
+            c.timed = [((start, "input", 1.0),
+                        lambda cycle: write_packet(cycle, [(0x03, 0 | (10 << 8)), (0x04, 0x7000)], tag=5))]
+    c.end = ("trailing", 7, TRAILING)
+    c.length = start + 2 * SYMBOL_CYCLES
+    return c
+
+
 def main():
     parser = argparse.ArgumentParser(description="Writes the test cases of tests/cases from the model.")
     parser.add_argument("names", nargs="*", help="cases to write (all when none)")
