@@ -89,7 +89,8 @@
       "+test=tone_full_scale",
       "+test=drift_low_snr",
       "+test=slips_both",
-      "+test=reference_restart"
+      "+test=reference_restart",
+      "+test=in_flight"
     ]
   },
   "spec": "doc/specification.rst",

@@ -402,8 +402,10 @@ module uplink_tb;
       "reference_restart": reference_restart_run();
       "backpressure":      backpressure_run();
       "registers":         registers_run();
-      "config_change", "dropped_reference", "misaligned", "tone_full_scale", "drift_low_snr", "slips_both":
+      "config_change", "dropped_reference", "misaligned", "tone_full_scale", "drift_low_snr", "slips_both",
+      "alignment_loss", "loss_unlock", "tag_stall", "tag_restarts":
                            case_run();
+      "in_flight":         in_flight_run();
       default:             fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -412,7 +414,7 @@ module uplink_tb;
   // The backpressure run drives the dropped_reference stream, whose stalls are a 30 us one that loses nothing
   // and a far longer one that drops whole symbols, with random short stalls added on top.
   function automatic string default_case(string name);
-    if (name == "registers")
+    if (name == "registers" || name == "in_flight")
       return "";
     if (name == "backpressure")
       return "dropped_reference";
@@ -521,6 +523,15 @@ module uplink_tb;
     end
   end
 
+  // A string variable, because a conditional of two literals pads the shorter one with spaces.
+  function automatic string replay_suffix();
+    string suffix = "";
+
+    if (stream_replayed)
+      suffix = " of the replay";
+    return suffix;
+  endfunction
+
   // On a replayed stream the counters run on from the first pass, so the first pass's final values are added.
   function automatic void timed_check(logic [95:0] line);
     ReadRequest request;
@@ -535,8 +546,7 @@ module uplink_tb;
     if (stream_replayed && line[63:48] == REG_DROPPED_SYMBOLS)
       expected = expected + params[4];
     addresses.push_back(line[63:48]);
-    request = queue_read($sformatf("timed check at cpri cycle %0d%s", line[95:64], stream_replayed ? " of the replay" : ""),
-                         addresses);
+    request = queue_read($sformatf("timed check at cpri cycle %0d%s", line[95:64], replay_suffix()), addresses);
     request.expected[0] = expected;
     request.masks[0] = 32'hFFFF_FFFF;
   endfunction
@@ -1206,8 +1216,11 @@ module uplink_tb;
       reads_waiting[i].optional = 1;
       reads_waiting[i].cut_time = $realtime;
     end
-    if (input_packet != null && input_packet.taken > 0)
-      input_packet.cut = 1;
+    // Nested, because Verilator evaluates both sides of && on a null handle.
+    if (input_packet != null) begin
+      if (input_packet.taken > 0)
+        input_packet.cut = 1;
+    end
     if (out_open && out_kind == KIND_UPLANE && out_packet >= 0)
       skip_floor = out_packet + 1;
     uplane_forbidden = 1;
@@ -1276,11 +1289,20 @@ module uplink_tb;
       fail($sformatf("%0d reads were never answered, the first being %s", reads_waiting.size(), reads_waiting[0].what));
   endtask
 
+  // A later call moves the deadline of the one watchdog.
+  real watchdog_deadline;
+  bit  watchdog_armed;
+
   task automatic start_watchdog(real limit);
+    watchdog_deadline = $realtime + limit;
+    if (watchdog_armed)
+      return;
+    watchdog_armed = 1;
     fork
       begin
-        #(limit);
-        fail($sformatf("watchdog: run not finished after %0.1f us", limit / US));
+        while ($realtime < watchdog_deadline)
+          #(watchdog_deadline - $realtime);
+        fail($sformatf("watchdog: run not finished by %0.1f us", watchdog_deadline / US));
         finish_run();
       end
     join_none
@@ -1293,6 +1315,32 @@ module uplink_tb;
     power_up(0);
     start_stream(1);
     finish_case(1);
+  endtask
+
+  // SYMBOLS IN FLIGHT
+  // The four cases of symbols in flight across a loss of alignment, a long stall and short restarts run one after
+  // another, each from all three resets, because the bench may hold twelve runs at most. Errors name the case.
+  task automatic in_flight_run();
+    string names[$] = '{"alignment_loss", "loss_unlock", "tag_stall", "tag_restarts"};
+
+    foreach (names[i]) begin
+      if (i > 0) begin
+        stop_stream();
+        pulse_resets(1, 1, 1);
+      end
+      test_name = names[i];
+      case_name = names[i];
+      load_case(case_name);
+      start_watchdog(real'(run_cycles) * CPRI_PERIOD + 400.0 * US);
+      if (i == 0)
+        power_up(0);
+      else
+        wait_ns(5.0 * US);
+      start_stream(1);
+      finish_case(1);
+      $display("CASE %s done: %0d errors so far", case_name, errors);
+    end
+    test_name = "in_flight";
   endtask
 
   task automatic workload_run();
