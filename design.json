@@ -90,7 +90,7 @@
       "+test=drift_low_snr",
       "+test=slips_both",
       "+test=reference_restart",
-      "+test=uplane_header,epoch_wrap,restart_wrap"
+      "+test=uplane_header,epoch_wrap,restart_wrap,in_flight"
     ]
   },
   "spec": "doc/specification.rst",

@@ -61,6 +61,19 @@ def window_center(index):
     return signal.symbol_useful_start(index) + 512
 
 
+def window_last(index):
+    return signal.symbol_useful_start(index) + 1023
+
+
+def first_symbol_after(hyperframe):
+    """Radio symbol index of the first symbol start after the lock in a stream that begins at `hyperframe`."""
+    lock = hyperframe * 1024 + 12
+    index = int(signal.symbol_index(np.array([lock + 16]))[0])
+    while signal.symbol_useful_start(index) - (80 if index % 7 == 0 else 72) <= lock + 16:
+        index += 1
+    return index
+
+
 # CASE DESCRIPTION
 class Case:
     def __init__(self, name, seed, hyperframe, lane=0, lead_words=8):
@@ -84,16 +97,14 @@ class Case:
         self.gaps = []
         self.lane_changes = []
         self.missing = []
+        self.followers = []
+        self.length = None
         self.end = None
         self.symbols_needed = 4
         self.tune = None
 
     def first_symbol(self):
-        lock = self.hyperframe * 1024 + 12
-        index = int(signal.symbol_index(np.array([lock + 16]))[0])
-        while signal.symbol_useful_start(index) - (80 if index % 7 == 0 else 72) <= lock + 16:
-            index += 1
-        return index
+        return first_symbol_after(self.hyperframe)
 
     def symbol(self, k):
         """Radio symbol index of the k-th symbol start after the first lock."""
@@ -109,12 +120,29 @@ class Case:
         stream.gaps = list(self.gaps)
         stream.lanes += list(self.lane_changes)
         stream.missing_k28_5 = set(self.missing)
+        for cycle, hyperframe in self.followers:
+            stream.follow(cycle, hyperframe)
         return stream
+
+    def follow(self, cycle, hyperframe):
+        """Adds a new stream at input cycle `cycle` and returns a copy of it for its timing."""
+        self.followers.append((cycle, hyperframe))
+        stream = signal.CpriStream(None, hyperframe, 0, 0, 0)
+        stream.idle = cycle
+        return stream
+
+    def loss(self, cycle, k):
+        """cpri_rx_sync low for two words, k words after the word that follows input cycle `cycle`."""
+        start = cycle + 2 + k
+        self.gaps.append((start, start + 2))
+        return start
 
 
 # BUILD
 def anchor_cycle(tags, anchor):
     k, event, offset_us = anchor
+    if event == "input":
+        return int(round(k + offset_us * US))
     tag = tags[k]
     base = {"start": tag["cycle"], "end": tag.get("last_cycle")}[event]
     return int(round(base + offset_us * US))
@@ -142,6 +170,8 @@ def build(case, dump=None, keep_values=False):
     stream = case.build_stream()
     long_cycles = stream.idle + case.lead_words + (case.symbols_needed + 2) * SYMBOL_CYCLES + \
         2 * 1024 * 8 + sum(end - start for start, end in case.gaps)
+    if case.length is not None:
+        long_cycles = case.length
     words = stream.words(long_cycles)
 
     first = run_model(words, request_beats(case, None), [])
@@ -159,6 +189,8 @@ def build(case, dump=None, keep_values=False):
     kind = case.end[0]
     if kind == "window":
         end_cycle = second.tags[case.end[1]]["last_cycle"] + 2
+    elif kind == "input":
+        end_cycle = case.end[1]
     else:
         end_cycle = second.tags[case.end[1]]["cycle"] + case.end[2]
     truncated = tuple(array[:end_cycle + 1] for array in words)
@@ -472,6 +504,62 @@ def epoch_wrap():
     c.checks = [((0, "end", 45.0), address) for address in (0x03, 0x20)] + \
         checks_at(4, 0.3, LOOP_REGISTERS) + checks_at(7, 0.3, LOOP_REGISTERS)
     c.end = ("trailing", 7, 600)
+    return c
+
+
+QUIET = int(12 * US)  # sync high after a loss with no K28.5, before the next stream starts
+
+
+def next_comma_cycle(stream, cycle):
+    """Input cycle of the first K28.5 of `stream` after input cycle `cycle`."""
+    frame_bytes = model.BASIC_FRAMES_PER_HYPERFRAME * model.BYTES_PER_BASIC_FRAME
+    hyperframe = stream.first_byte // frame_bytes
+    while stream.byte_cycle(hyperframe * frame_bytes) <= cycle:
+        hyperframe += 1
+    return stream.byte_cycle(hyperframe * frame_bytes)
+
+
+@case
+def alignment_loss():
+    c = Case("alignment_loss", seed=101, hyperframe=700 * 150 + 1)
+    c.registers = ([], [])
+    stream = c.build_stream()
+    hyperframe = c.hyperframe
+    for number, k in enumerate((0, 10, 30)):
+        last = stream.instant_cycle(window_last(first_symbol_after(hyperframe)))
+        resume = c.loss(last, k) + 2
+        assert next_comma_cycle(stream, last) > resume + QUIET
+        if number < 2:
+            hyperframe += 150
+            stream = c.follow(resume + QUIET, hyperframe)
+    c.end = ("input", resume + QUIET)
+    c.length = resume + QUIET + 64
+    return c
+
+
+@case
+def loss_unlock():
+    c = Case("loss_unlock", seed=111, hyperframe=1800 * 150 + 1)
+    c.registers = ([], [])
+    stream = c.build_stream()
+    last = stream.instant_cycle(window_center(c.symbol(1)) + 3)
+    loss = c.loss(last, 0)
+    c.checks = [((loss, "input", 10.0), address) for address in (0x20, 0x24, 0x22)]
+    c.end = ("input", loss + 2 + int(16 * US))
+    c.length = c.end[1] + 64
+    assert next_comma_cycle(stream, loss) > c.end[1]
+    return c
+
+
+@case
+def tag_stall():
+    c = Case("tag_stall", seed=121, hyperframe=900 * 150 + 1)
+    c.registers = ([(0x05, 0)], [])
+    # Shortest stall that the drop margins allow. A start later than 5.5 us after the window lets the four carriers
+    # that the fast bound buffers free symbol 2's half before symbol 4, and the end must lie 25 to 28 us after
+    # symbol 6 starts, so that symbol 6 is dropped and symbol 7 captured in both bounds.
+    c.stalls = [((1, "end", 5.3), (5, "start", 25.0))]
+    c.end = ("trailing", 7, TRAILING)
     c.symbols_needed = 8
     return c
 
@@ -488,6 +576,27 @@ def restart_wrap():
     c.checks = checks_at(2, 0.3, LOOP_REGISTERS)
     c.end = ("trailing", 3, 96)
     c.symbols_needed = 4
+    return c
+
+
+@case
+def tag_restarts():
+    c = Case("tag_restarts", seed=131, hyperframe=1100 * 150 + 1)
+    c.prb = (5, 32)
+    c.registers = ([(0x03, 5 | (32 << 8)), (0x04, 0x4000)], [])
+    stream = c.build_stream()
+    start = stream.instant_cycle(signal.symbol_useful_start(c.symbol(1)) - 72)
+    hyperframe = c.hyperframe
+    for number in range(5):
+        loss = c.loss(start + int(2.0 * US), 0)
+        hyperframe += 150
+        stream = c.follow(loss + 2, hyperframe)
+        start = stream.instant_cycle(signal.symbol_useful_start(first_symbol_after(hyperframe)) - 72)
+        if number == 1:
+            c.timed = [((start, "input", 1.0),
+                        lambda cycle: write_packet(cycle, [(0x03, 0 | (10 << 8)), (0x04, 0x7000)], tag=5))]
+    c.end = ("trailing", 7, TRAILING)
+    c.length = start + 2 * SYMBOL_CYCLES
     return c
 
 
