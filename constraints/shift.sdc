@@ -31,6 +31,16 @@ set_case_analysis 1 [get_ports scan_en]
 # The tester holds the resets released while the chains shift.
 set_case_analysis 1 [get_ports {core_rst_n cpri_rst_n pkt_rst_n}]
 
+# OpenSTA passes no clock edge through an integrated clock gate whose SE pin is
+# constant 1 (report_disabled_edges: "CLK GCLK constant SE=1"), which leaves the
+# flops behind it untimed and the divided clocks' gate copies without source
+# latency. The gates pass the clock in shift whatever SE is, so SE is taken as 0
+# here, which times the clock through the enable latch at its real arrival.
+set clock_gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
+if {[llength $clock_gates]} {
+    set_case_analysis 0 [get_pins -of_objects $clock_gates -filter "lib_pin_name == SE"]
+}
+
 # DERATES
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

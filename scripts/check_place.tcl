@@ -58,9 +58,9 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells 
 
 # CLOCK GATES HELD OPEN
 # OpenSTA passes no clock edge through an integrated clock gate whose test
-# enable is held high, which leaves the registers behind it untimed, while
-# sign-off times them. Such a gate is timed here with its test enable low,
-# which passes the same clock through the enable latch.
+# enable is constant 1, which leaves the registers behind it untimed, while
+# sign-off times them. The shift SDC takes the gates' SE as 0 for this, and a
+# gate that the mode's SDC leaves disabled fails.
 set report [file join $::env(REPORTS_DIR) disabled_edges_[file rootname [file tail $::env(CHECK_SDC)]].txt]
 report_disabled_edges > $report
 set stream [open $report]
@@ -68,9 +68,8 @@ set disabled [read $stream]
 close $stream
 foreach cell [get_cells -quiet -filter "ref_name =~ ICG*" *] {
   set name [get_full_name $cell]
-  if {[string first "$name CLK GCLK constant SE=1" $disabled] >= 0} {
-    set_case_analysis 0 [get_pins -of_objects $cell -filter "lib_pin_name == SE"]
-    puts "Note: clock gate $name has its test enable held high and is timed as open"
+  if {[string first "$name CLK GCLK constant" $disabled] >= 0} {
+    fail "clock gate $name passes no clock edge in [file tail $::env(CHECK_SDC)]"
   }
 }
 
