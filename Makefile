@@ -15,7 +15,7 @@ RESULTS = $(BUILD)/results/asap7/uplink_converter/base
 LOGS    = $(BUILD)/logs/asap7/uplink_converter/base
 REPORTS = $(BUILD)/reports/asap7/uplink_converter/base
 
-.PHONY: synth check-synth floorplan place cts route eco final flow signoff ci-place ci-checks check-place check-floorplan check-scan clean
+.PHONY: synth check-synth floorplan place cts route route-hold eco final flow signoff ci-place ci-checks check-place check-floorplan check-scan clean
 
 # STAGES
 # Each stage starts from the database that the stage before saved.
@@ -46,27 +46,41 @@ cts: $(RESULTS)/3_place.odb
 # The repair after global routing loads the slow corner alone: with both
 # corners in one session the divided clocks' capture and launch take the other
 # corner's delays (flow/post_cts.tcl), and hold repair chased misses that one
-# corner a session does not have. Hold at FF is the ECO's.
+# corner a session does not have. Hold at FF follows in a session of the fast
+# corner alone on the same global routes, from the SS setup slack that the slow
+# corner lists, and writes the database that detailed routing reads. It starts
+# from a copy of the slow corner's database, so that it can run again.
 route: $(RESULTS)/4_cts.odb
-	$(ORFS) CORNERS=slow do-5_1_grt do-5_2_route do-5_3_fillcell
+	$(ORFS) CORNERS=slow do-5_1_grt
+	cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt_ss.odb
+	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_1_grt_ss.sdc
+	$(MAKE) --no-print-directory route-hold
+	$(ORFS) CORNERS=slow do-5_2_route do-5_3_fillcell
+
+route-hold:
+	CHECK_ODB=5_1_grt_ss.odb CHECK_SDC=5_1_grt_ss.sdc CHECK_GLOBAL_ROUTE=1 CHECK_SETUP_FILE=$(RESULTS)/5_1_grt_setup_ss.txt CHECK_SETUP_BOUND=300 \
+	  $(ORFS) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/scripts/timing_report.tcl RUN_LOG_NAME_STEM=5_1_grt_report_ss
+	$(ORFS) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_1_grt_hold \
+	  ECO_INPUT_ODB=5_1_grt_ss.odb ECO_INPUT_SDC=5_1_grt_ss.sdc ECO_INPUT_SPEF= \
+	  ECO_SETUP_FILE=5_1_grt_setup_ss.txt ECO_HANDED_NETS=5_1_grt_hold_nets.txt ECO_OUTPUT_ODB=5_1_grt.odb
 
 # The ECO reads the routed database (5_3_fillcell.odb) and writes 5_route.odb,
 # which the final stage reads. Each session loads one corner (see route). The
-# slow corner first lists the SS setup slack from the extracted parasitics; the
-# first session repairs hold at FF with the fast corner from them and that list,
-# and hands its nets over; the second repairs at SS with the slow corner and
-# routes the nets of both.
+# slow corner repairs clock slew, slew, setup and hold at SS on the extracted
+# parasitics and lists the SS setup slack; the fast corner then repairs hold at
+# FF from that list; the last session routes the nets of both.
 eco: $(RESULTS)/5_3_fillcell.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 	  ECO_EXTRACT_ODB=5_3_fillcell.odb ECO_EXTRACT_SPEF=5_4_eco_before.spef
-	CHECK_ODB=5_3_fillcell.odb CHECK_SDC=5_1_grt.sdc CHECK_SPEF=$(RESULTS)/5_4_eco_before.spef \
-	  CHECK_SETUP_FILE=$(RESULTS)/5_4_eco_setup_ss.txt CHECK_SETUP_BOUND=300 \
-	  $(ORFS) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/scripts/timing_report.tcl RUN_LOG_NAME_STEM=5_4_eco_before_report
-	$(ORFS) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold \
-	  ECO_INPUT_ODB=5_3_fillcell.odb ECO_INPUT_SDC=5_1_grt.sdc ECO_INPUT_SPEF=5_4_eco_before.spef \
-	  ECO_SETUP_FILE=5_4_eco_setup_ss.txt ECO_HANDED_NETS=5_4_eco_hold_nets.txt ECO_OUTPUT_ODB=5_4_eco_hold.odb
 	$(ORFS) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_INPUT_ODB=5_4_eco_hold.odb ECO_INPUT_SDC=5_4_eco_hold.sdc ECO_INPUT_SPEF=5_4_eco_before.spef \
+	  ECO_INPUT_ODB=5_3_fillcell.odb ECO_INPUT_SDC=5_1_grt.sdc ECO_INPUT_SPEF=5_4_eco_before.spef \
+	  ECO_SETUP_FILE=5_4_eco_setup_ss.txt ECO_HANDED_NETS=5_4_eco_nets.txt ECO_OUTPUT_ODB=5_4_eco_ss.odb
+	$(ORFS) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold \
+	  ECO_INPUT_ODB=5_4_eco_ss.odb ECO_INPUT_SDC=5_4_eco_ss.sdc ECO_INPUT_SPEF=5_4_eco_before.spef \
+	  ECO_SETUP_FILE=5_4_eco_setup_ss.txt ECO_HANDED_NETS_IN=5_4_eco_nets.txt ECO_HANDED_NETS=5_4_eco_hold_nets.txt \
+	  ECO_OUTPUT_ODB=5_4_eco_hold.odb
+	$(ORFS) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/eco_finish.tcl RUN_LOG_NAME_STEM=5_4_eco_route \
+	  ECO_INPUT_ODB=5_4_eco_hold.odb ECO_INPUT_SDC=5_4_eco_hold.sdc ECO_INPUT_SPEF= \
 	  ECO_HANDED_NETS=5_4_eco_hold_nets.txt ECO_OUTPUT_ODB=5_route.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_after \
 	  ECO_EXTRACT_ODB=5_route.odb ECO_EXTRACT_SPEF=5_4_eco_after.spef
@@ -128,6 +142,12 @@ check-place-%:
 check-floorplan:
 	CHECK_ODB=$(or $(ODB),$(RESULTS)/3_3_place_gp.odb) $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_floorplan
+
+# Shift-mode clocks of a tree-built database in OpenSTA (scripts/shift_clock_probe.tcl).
+.PHONY: shift-clock-probe
+shift-clock-probe:
+	CHECK_ODB=$(or $(ODB),$(RESULTS)/4_cts.odb) CHECK_SDC=$(or $(SDC),$(CURDIR)/constraints/shift.sdc) \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/shift_clock_probe.tcl RUN_LOG_NAME_STEM=shift_clock_probe
 
 check-scan:
 	CHECK_ODB=$(or $(ODB),$(RESULTS)/3_3_place_gp.odb) $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_scan.tcl \

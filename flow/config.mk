@@ -90,6 +90,17 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl
 export GRT_HOLD_MARGIN       = 10
+# Hold at FF is repaired after the slow corner's repair, in a session of its own with delay cells at the endpoint pins
+# (flow/eco_hold.tcl), from the SS setup slack that the slow corner's report lists (the Makefile's route target); the
+# ECO repeats it after its own SS changes. In the tree stage's paths of run flow-6 a BUFx2_ASAP7_75t_R hold cell took 12.0
+# to 16.3 ps at FF and 26.2 to 41.1 ps early at SS (record hold-1), so each cell is counted at 32 ps of SS setup, an
+# endpoint takes at most six, and one needs 40 ps of setup slack at SS. Hold at FF read 5.0 ps in release 1.0's ECO
+# estimate and -3.4 ps extracted (-2.4 ps in signoff), so hold is repaired to 10 ps.
+export ECO_HOLD_CELL          = BUFx2_ASAP7_75t_R
+export ECO_HOLD_MARGIN        = 10
+export ECO_FAST_HOLD_STAGES   = 6
+export ECO_HOLD_STAGE_SS      = 32
+export ECO_HOLD_SETUP_RESERVE = 40
 
 # DETAILED ROUTE
 # The first pass of run flow-3 took 57 minutes on eight threads and left 32,700 violations. The stage stops after 30
@@ -100,10 +111,9 @@ export DETAILED_ROUTE_END_ITERATION = 30
 # The ECO stage repairs what the routed database still misses and routes the touched nets again. ECO_CLOCK_SLEW is the
 # SDCs' clock-path limit. A clock delay stage is about 15 ps at SS and 0.6 of that at FF. Setup is repaired to 30 ps,
 # because the repaired paths of trial eco-1 read up to 35 ps worse once routed and extracted than the repair had
-# estimated them. A hold delay cell at an endpoint pin needs 40 ps of setup slack there. Hold and slew keep room for what
-# routing and extraction added in release 1.0. Hold at FF read 5.0 ps in the ECO's estimate and -3.4 ps extracted (-2.4
-# ps in signoff), and data slew reached 329.8 ps against the 320 ps limit, so hold is repaired to 10 ps and slew to 4%
-# (13 ps) under the limit.
+# estimated them. Data slew reached 329.8 ps against the 320 ps limit in release 1.0, so slew is repaired to 4% (13 ps)
+# under the limit. The hold delay cells are set in the global route section. The slow corner's session lists setup
+# slack under 300 ps for the hold session at FF.
 export ECO_CLOCK_SLEW         = 80
 export ECO_CLOCK_REPEATER     = BUFx12f_ASAP7_75t_SL
 export ECO_CLOCK_REPEATER_LARGE = BUFx24_ASAP7_75t_SL
@@ -113,24 +123,13 @@ export ECO_SKEW_STAGE         = 15
 export ECO_INSERTION_CAPS     = core_clk 350 clk_h 420 clk_q 420
 export ECO_SKEW_MARGIN        = 10
 export ECO_SETUP_MARGIN       = 30
-export ECO_HOLD_MARGIN        = 10
 export ECO_SLEW_MARGIN        = 4
-export ECO_HOLD_CELL          = BUFx2_ASAP7_75t_R
 export ECO_HOLD_STAGES        = 4
-# Hold at FF is repaired first, in a session of its own with delay cells at the endpoint pins (flow/eco_hold.tcl), from
-# the SS setup slack that the slow corner's report lists (the Makefile's eco target). In the tree stage's paths of run flow-6 a
-# BUFx2_ASAP7_75t_R hold cell took 12.0 to 16.3 ps at FF and 26.2 to 41.1 ps early at SS (record hold-1), so each cell is
-# counted at 32 ps of SS setup and an endpoint takes at most six.
-export ECO_FAST_HOLD_STAGES   = 6
-export ECO_HOLD_STAGE_SS      = 32
-export ECO_HOLD_SETUP_RESERVE = 40
+export ECO_SETUP_BOUND        = 300
 export ECO_ROUTE_ITERATIONS   = 64
 # A router stop on a pin without access (DRT-1231) frees that pin's cell and routes again, this many times, before the
 # whole block is routed again (flow/eco_route.tcl).
 export ECO_ROUTE_RETRIES      = 3
-
-# Trial switch: 1 ends the ECO after the incremental global route, keeping any overflow and printing the router's table.
-export ECO_STOP_AFTER_GLOBAL_ROUTE ?= 0
 
 # FINISH
 # The stock metrics report takes about ten minutes a stage at this size, and

@@ -1,18 +1,11 @@
-# The ECO's second session loads the slow corner alone (the Makefile's eco
+# The ECO's first session loads the slow corner alone (the Makefile's eco
 # target): with both corners in one session the divided clocks take the other
 # corner's delays up to their gate copies (flow/post_cts.tcl). It reads the
-# database of the first session (flow/eco_hold.tcl, hold at FF), repairs slew,
-# setup and hold at SS, and routes its own nets and those that the first
-# session handed over.
+# routed database with its extracted parasitics, repairs clock slew, slew,
+# setup and hold at SS, and hands its nets and its setup slack to the hold
+# session at FF (flow/eco_hold.tcl), which repairs hold at FF after these
+# changes.
 source $::env(FLOW_DIR)/eco_open.tcl
-
-# HANDED NETS
-# The nets whose wires the hold session took out; it routed them globally, so
-# their guides stand in the database (flow/eco_hold.tcl).
-set handle [open $::env(RESULTS_DIR)/$::env(ECO_HANDED_NETS)]
-set ::eco_handed_nets [lsearch -all -inline -not -exact [split [read $handle] "\n"] ""]
-close $handle
-puts "ECO: [llength $::eco_handed_nets] nets handed over by the hold session"
 
 # CLOCK SLEW
 # Some tree wires run far on M2 to M4 to the next buffer (clknet_4_10__leaf_cpri_clk reaches a leaf buffer about 250 um
@@ -117,8 +110,8 @@ report_eco_slack "after setup repair"
 # CLOCK DELAY AT CAPTURE FLOPS
 # A setup miss that sizing did not mend gets a later clock at its capture
 # flops when the paths that those flops launch have the slack to give, their
-# own hold at SS keeps the delay and the hold margin (hold at FF is
-# flow/eco_hold.tcl's, with delay cells in the data path), and the flops'
+# own hold at SS keeps the delay and the hold margin (the hold session at FF
+# that follows repairs FF with delay cells in the data path), and the flops'
 # clock arrival with the delay stays within both the insertion cap of their
 # clock (the requirements, Targets: 350 ps on core_clk, 420 ps on the divided
 # clocks) and the latest arrival that clock already has, so that neither the
@@ -231,8 +224,29 @@ set hold_count [eco_delay_cells [find_timing_paths -path_delay min -slack_max 0 
 puts "ECO hold: $hold_count delay cells at endpoint pins"
 report_eco_slack "after repair"
 
+# SETUP SLACK FOR THE HOLD SESSION
+# Every endpoint under ECO_SETUP_BOUND ps of setup at SS, as
+# scripts/timing_report.tcl lists it. The pins are taken from the path ends
+# first: a slack query searches again and leaves the path ends behind.
+set handle [open $::env(RESULTS_DIR)/$::env(ECO_SETUP_FILE) w]
+puts $handle "bound $::env(ECO_SETUP_BOUND)"
+set pins [lmap path_end [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_BOUND) \
+                           -group_path_count 200000 -endpoint_path_count 1] {$path_end pin}]
+foreach pin $pins {
+  puts $handle [format "%s %.1f" [get_full_name $pin] [get_property $pin slack_max]]
+}
+close $handle
+puts "ECO: [llength $pins] endpoints under $::env(ECO_SETUP_BOUND) ps of setup at SS in $::env(ECO_SETUP_FILE)"
+
 source $::env(FLOW_DIR)/eco_legalize.tcl
-source $::env(FLOW_DIR)/eco_route.tcl
+set handle [open $::env(RESULTS_DIR)/$::env(ECO_HANDED_NETS) w]
+foreach name [dict keys $touched] {
+  puts $handle $name
+}
+close $handle
+puts "ECO: [dict size $touched] nets handed on in $::env(ECO_HANDED_NETS)"
+# As in the hold session, the guides of the handed nets go with the database.
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # RESULT
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT_ODB)

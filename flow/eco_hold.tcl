@@ -1,16 +1,16 @@
 # HOLD AT FF
-# The ECO's first session loads the fast corner alone, since with both corners
-# in one session the divided clocks take the slow corner's delays up to their
-# gate copies (flow/post_cts.tcl). It reads the routed database with its
-# extracted parasitics and gives every endpoint whose hold at FF is under
-# ECO_HOLD_MARGIN delay cells at its own pin. Setup at SS cannot be timed here,
-# so it comes from ECO_SETUP_FILE, which the slow corner's timing report wrote
-# from the same parasitics: each cell is taken to cost ECO_HOLD_STAGE_SS of it,
-# and an endpoint that the file does not list had more than the file's bound.
-# The session legalizes the cells and takes out the wires of the nets they
-# touch, routes them globally, lists them in ECO_HANDED_NETS and writes its
-# database without their wires; flow/eco.tcl, with the slow corner, repairs
-# the rest and routes both sessions' nets in one detailed route.
+# A session that loads the fast corner alone, since with both corners in one
+# session the divided clocks take the slow corner's delays up to their gate
+# copies (flow/post_cts.tcl). The route stage runs it on the global routes
+# after the slow corner's repair, and the ECO after its slow corner's session
+# (flow/eco.tcl) on the extracted routed database. Every endpoint whose hold
+# at FF is under ECO_HOLD_MARGIN gets delay cells at its own pin. Setup at SS
+# cannot be timed here, so it comes from ECO_SETUP_FILE, which the slow corner
+# wrote from the same parasitics: each cell is taken to cost ECO_HOLD_STAGE_SS
+# of it, and an endpoint that the file does not list had more than the file's
+# bound. The session legalizes the cells, takes out the wires of the nets they
+# touch and of those in ECO_HANDED_NETS_IN, routes them globally, lists them in
+# ECO_HANDED_NETS and writes its database without their wires.
 source $::env(FLOW_DIR)/eco_open.tcl
 
 set setup_file $::env(RESULTS_DIR)/$::env(ECO_SETUP_FILE)
@@ -56,17 +56,23 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 puts "ECO hold: $hold_count delay cells at endpoint pins"
 report_checks -path_delay min -group_path_count 1 -format end
 
+if {[env_var_exists_and_non_empty ECO_HANDED_NETS_IN]} {
+  set handle [open $::env(RESULTS_DIR)/$::env(ECO_HANDED_NETS_IN)]
+  set ::eco_handed_nets [lsearch -all -inline -not -exact [split [read $handle] "\n"] ""]
+  close $handle
+  puts "ECO hold: [llength $::eco_handed_nets] nets handed over by the session before"
+}
 source $::env(FLOW_DIR)/eco_legalize.tcl
 set handle [open $::env(RESULTS_DIR)/$::env(ECO_HANDED_NETS) w]
 foreach name [dict keys $touched] {
   puts $handle $name
 }
 close $handle
-puts "ECO hold: [dict size $touched] nets handed to the routing session in $::env(ECO_HANDED_NETS)"
+puts "ECO hold: [dict size $touched] nets handed on in $::env(ECO_HANDED_NETS)"
 # The incremental global route that the opening began routes them, and their
-# guides go with the database to the routing session. Routed there instead,
-# they had no global route for the estimate (EST-0026, then GRT-0183 and
-# EST-0104) or kept their old guides (RSZ-0074); record flow-7.
+# guides go with the database to the next session. Routed there instead, they
+# had no global route for the estimate (EST-0026, then GRT-0183 and EST-0104)
+# or kept their old guides (RSZ-0074); record flow-7.
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_hold.rpt
 
 # RESULT

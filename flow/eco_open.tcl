@@ -1,7 +1,9 @@
-# The opening of an ECO session, sourced by flow/eco_hold.tcl and flow/eco.tcl:
-# the database ECO_INPUT_ODB with its SDC ECO_INPUT_SDC, the project's SDC,
-# the routing reserve, the incremental global route begun, and the extracted
-# parasitics of ECO_INPUT_SPEF over the global-route estimate.
+# The opening of a repair session on a globally or detail-routed database,
+# sourced by flow/eco.tcl, flow/eco_hold.tcl and flow/eco_finish.tcl: the
+# database ECO_INPUT_ODB with its SDC ECO_INPUT_SDC, the project's SDC, the
+# routing reserve, the incremental global route begun, and the extracted
+# parasitics of ECO_INPUT_SPEF, where one is given, over the global-route
+# estimate.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT_ODB) $::env(ECO_INPUT_SDC)
 
@@ -29,8 +31,10 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 remove_fillers
 global_route -start_incremental
 estimate_parasitics -global_routing
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_INPUT_SPEF)
+if {[env_var_exists_and_non_empty ECO_INPUT_SPEF]} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_INPUT_SPEF)
+  }
 }
 
 proc report_eco_slack {label} {

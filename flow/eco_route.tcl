@@ -1,19 +1,11 @@
-# The end of the ECO's routing session, sourced by flow/eco.tcl after
-# flow/eco_legalize.tcl: the touched nets routed again, fill and supplies; the
-# caller writes the result.
+# The end of the ECO's routing session, sourced by flow/eco_finish.tcl: the
+# touched nets routed again, fill and supplies; the caller writes the result.
 # INCREMENTAL GLOBAL ROUTE
-# A trial that sets ECO_STOP_AFTER_GLOBAL_ROUTE keeps an overflowing route,
-# prints the router's congestion table and ends here, since the incremental
-# route writes no congestion report.
-if {[env_var_equals ECO_STOP_AFTER_GLOBAL_ROUTE 1]} {
-  global_route -end_incremental -allow_congestion -verbose
-  write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
-  exit
-}
-# Trial eco-3 overflowed by one M3 track in one GCell between two capture
-# macros, which ends the incremental route with GRT-0116. The overflow is kept
-# and the detailed router takes it up; its violation count decides.
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# The repair sessions routed their nets globally. Trial eco-3 overflowed by
+# one M3 track in one GCell between two capture macros, which ends the
+# incremental route with GRT-0116, so the overflow is kept and the detailed
+# router takes it up; its violation count decides.
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_route.rpt
 
 # With the other wires kept, the router can stop in a later pass on a pin of a
 # net that the repair had not touched ([ERROR DRT-1231] Pin

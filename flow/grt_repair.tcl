@@ -1,8 +1,10 @@
 # REPAIR ON GLOBAL-ROUTE PARASITICS
 # The tree stage repaired against placement estimates. Slew, setup and hold
-# are repaired again here against the global routes, with both corners, so
-# that detailed routing starts near closure and the ECO only finishes. The
-# global router follows every net that the repair adds or changes.
+# are repaired again here against the global routes, with the slow corner
+# alone (the Makefile's route target), so that detailed routing starts near
+# closure and the ECO only finishes; hold at FF follows in a session of its
+# own (flow/eco_hold.tcl). The global router follows every net that the
+# repair adds or changes.
 global_route -start_incremental
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing

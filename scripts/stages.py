@@ -21,7 +21,9 @@ STAGES = [
     ("place", ["flow/global_place.tcl", "flow/divider.tcl", "flow/scan_stitch.tcl", "flow/resize_pre.tcl",
                "flow/supplies.tcl", "flow/place_repair.tcl", "constraints/scan_ports.sdc"], ["PLACEMENT"], "3_place.odb"),
     ("cts", ["flow/cts_*.tcl", "flow/post_cts.tcl", "flow/gate_clocks.tcl"], ["CLOCK TREE"], "4_cts.odb"),
-    ("route", ["flow/grt_pre.tcl", "flow/grt_repair.tcl"], ["GLOBAL ROUTE", "DETAILED ROUTE"], "5_3_fillcell.odb"),
+    ("route", ["flow/grt_pre.tcl", "flow/grt_repair.tcl", "flow/eco_open.tcl", "flow/eco_hold.tcl",
+               "flow/eco_legalize.tcl", "scripts/timing_report.tcl"], ["GLOBAL ROUTE", "DETAILED ROUTE"],
+     "5_3_fillcell.odb"),
     ("eco", ["flow/eco*.tcl", "scripts/timing_report.tcl"], ["ECO"], "5_route.odb"),
     ("final", ["flow/final_pre.tcl", "flow/layer_rc.tcl"], ["FINISH"], "6_final.gds"),
 ]
@@ -54,15 +56,15 @@ def synth_sources():
     return [os.path.join(ROOT, name) for name in design["files"]]
 
 
-# The Makefile's settings (the lines before its STAGES heading) and the recipe
-# of each stage's own target.
+# The Makefile's settings (the lines before its STAGES heading) and the recipes
+# of each stage's own target and of its parts (route-hold for route).
 def makefile_parts(name):
     text = open(os.path.join(ROOT, "Makefile")).read()
     header = text.split("\n# STAGES\n")[0]
-    match = re.search(rf"^{name}:.*\n(?:\t.*\n)*", text, re.M)
-    if not match:
+    recipes = [match.group(0) for match in re.finditer(rf"^{name}(?:-[a-z]+)?:.*\n(?:\t.*\n)*", text, re.M)]
+    if not recipes or not recipes[0].startswith(f"{name}:"):
         sys.exit(f"stages: the Makefile has no target {name}")
-    return header, match.group(0)
+    return header, "".join(recipes)
 
 
 # A stage's key covers the key of the stage before, its input files, its

@@ -21,6 +21,8 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
 } elseif {[grt::have_routes]} {
   estimate_parasitics -global_routing
   set parasitics "global route"
+} elseif {[env_var_equals CHECK_GLOBAL_ROUTE 1]} {
+  error "timing_report: CHECK_GLOBAL_ROUTE is set and [file tail $::env(CHECK_ODB)] has no global routes"
 } else {
   estimate_parasitics -placement
   set parasitics "placement"
