@@ -98,10 +98,10 @@ Alignment
    up. If several lanes hold K28.5, the lowest is taken. The lane of the K28.5 becomes byte 0 of the aligned word, so the
    aligned stream runs one word behind the input. The word with K28.5 in byte 0 is word 0 of basic frame 0 of a hyperframe.
    Alignment holds while every 256th basic frame starts with K28.5 in the same lane and ``cpri_rx_sync`` stays high. A
-   missing K28.5 (detected at the byte where it is due) or a low ``cpri_rx_sync`` drops alignment at once. Every aligned word, lane 0 included, is sent one
-   input word later and only if alignment still holds after that word, so a drop also discards the word before it. The search starts again with the
-   next input word. A drop writes a loss marker into ``sample_fifo`` after the last instant of the alignment, so the loss
-   reaches clk_q in order with the instants.
+   missing K28.5 (detected at the byte where it is due) or a low ``cpri_rx_sync`` drops alignment at once. Every aligned
+   word, lane 0 included, is sent one input word later and only if alignment still holds after that word, so a drop also
+   discards the word before it. The search starts again with the next input word. A drop writes a loss marker into
+   ``sample_fifo`` after the last instant of the alignment, so the loss reaches clk_q in order with the instants.
 
 Hyperframe and frame numbers
    Z.1.0 carries the hyperframe number HFN (0 to 149). Z.2.0 carries BFN bits 7:0, and Z.3.0 carries BFN bits 11:8 in its
@@ -184,11 +184,10 @@ Ownership
    Each half has a full bit owned by clk_q and a release bit owned by core_clk, as a four-phase handshake. ``symbol_capture``
    writes a half only while both are clear, and sets full when the 1,024th sample is stored. ``fft_engine`` sets release when
    stage 0 of the eighth transform has read the half. The free-half test is made at the window's first sample. A window
-abandoned by a restart leaves its half free and is not counted as dropped. A window that starts while no half is free is
-dropped whole: none of its
-   samples are stored, no transforms or packets are made for it, and the dropped-symbol counter increments. It holds no tag
-   entry, and its reference position still increments the reference sequence number. A window whose symbol start found no
-   free tag entry is dropped in the same way.
+   abandoned by a restart leaves its half free and is not counted as dropped. A window that starts while no half is free
+   is dropped whole: none of its samples are stored, no transforms or packets are made for it, and the dropped-symbol
+   counter increments. Its tag entry is not marked in use, and its reference position still increments the reference
+   sequence number. A window whose symbol start found no free tag entry is dropped in the same way.
 
 Transform
 ---------
