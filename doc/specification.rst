@@ -397,9 +397,7 @@ The figures per unit come from ``scripts/unit_size.sh`` (Yosys script ``scripts/
 design.json with the flow's slang front end, maps to the LVT, RVT and SLVT libraries at SS with the flow's dont-use list
 and takes the macros as black boxes. It runs the flow's synthesis steps (coarse pass without ABC, latch and flop mapping,
 ABC speed script at 1,000 ps) but keeps every unit instantiated in ``uplink_converter`` as a module of its own. The run
-below took about ten minutes on one thread, on the RTL of commit 91121a4. That RTL differs from the RTL of run flow-4
-(commit be78cdd) only in ``clock_reset``, where the divided clocks now come from clock gates, and in the arctangent table,
-which moved into ``uplink_pkg``. Both change few cells.
+below took 14 minutes on one thread, on the RTL of commit 5cf4d5f, which run flow-8 synthesizes.
 
 .. list-table::
    :header-rows: 1
@@ -410,52 +408,52 @@ which moved into ``uplink_pkg``. Both change few cells.
      - Area (um2)
      - Contents
    * - ``cpri_ingress``
-     - 6,322
-     - 1,437
+     - 6,314
+     - 1,439
      - 856
      - port registers, comma search and word alignment, hyperframe and BFN counters, the 960-bit I/Q block of one basic
-       frame and the 272-bit instant word
+       frame and the 273-bit instant word
    * - ``sample_fifo``
-     - 12,578
-     - 2,206
-     - 1,577
-     - 8 entries of 272 bits in flops (2,176) with their load muxes, Gray pointers and synchronizers, and the 272-bit 8:1
+     - 12,836
+     - 2,214
+     - 1,578
+     - 8 entries of 273 bits in flops (2,184) with their load muxes, Gray pointers and synchronizers, and the 273-bit 8:1
        read mux
    * - ``symbol_capture``
-     - 15,998
-     - 1,406
-     - 1,897
+     - 15,598
+     - 1,380
+     - 1,866
      - symbol timing and slips, the 240-bit instant register, the half-subcarrier rotation (four 16 x 16 multipliers and a
-       sine and cosine table over 11-bit phase), the 256-bit capture write word and four 129-bit symbol tags
+       sine and cosine table over 11-bit phase), the 256-bit capture write word and four 122-bit symbol tags
    * - ``capture_memory``
-     - 4,460
-     - 78
-     - 405
+     - 4,223
+     - 80
+     - 391
      - address and enable muxes of the 8 capture macros and the two 32-bit read slices taken from 4 x 256 bits
    * - ``fft_engine``
-     - 15,150
+     - 15,211
      - 2,314
-     - 1,954
+     - 1,955
      - one butterfly: the complex multiply as four 17 x 16 products of 2-bit digits over five register stages (about 1,300
        flops), sum and difference, a 7-stage delay line of the top point, the twiddle table (even phases of the first half
        turn), the 12-stage control pipeline, the write formation for four banks, and two 32-bit cycle counters with the
        transform_cycles register
    * - ``working_memory``
-     - 1,843
+     - 1,675
      - 38
-     - 171
+     - 165
      - set muxes of the 8 working register files and the drain read select
    * - ``phase_correction``
-     - 13,982
-     - 1,816
-     - 1,756
+     - 13,441
+     - 1,652
+     - 1,668
      - the 35-bit ramp accumulator and its shift-and-add start product, a first-octant sine and cosine table, the
        rotation as four 16 x 16 products of 2-bit digits over four register stages (about 1,100 flops), the four-pair
        output FIFO (304 flops) and the clk_h output register
    * - ``drift_estimator``
-     - 25,033
-     - 1,824
-     - 3,015
+     - 25,231
+     - 1,809
+     - 3,028
      - bin times conjugate (two 16 x 16 multipliers over two beats), the sequence-ramp rotation (two 23 x 16 multipliers
        and a sine and cosine table over 11-bit phase), the 7-stage vectoring CORDIC ring on 24-bit components (about 480
        flops), the serial CORDIC of the PRB sum, the 12-entry angle buffer, the PRB sums and the weighted sums
@@ -476,10 +474,10 @@ which moved into ``uplink_pkg``. Both change few cells.
      - restoring divider (one quotient bit a cycle), serial gain products, tau and f with saturation, slip decision and the
        slip and estimate counters
    * - ``packetizer``
-     - 3,806
-     - 424
-     - 435
-     - the 43-byte output buffer with its shift and PRB placement muxes, header formation and eight sequence IDs
+     - 3,830
+     - 421
+     - 436
+     - the 42-byte output buffer with its shift and PRB placement muxes, header formation and eight sequence IDs
    * - ``egress_fifo``
      - 3,505
      - 693
@@ -491,9 +489,9 @@ which moved into ``uplink_pkg``. Both change few cells.
      - 221
      - 4 entries of 73 bits and Gray pointers
    * - ``config_registers``
-     - 6,298
+     - 6,202
      - 1,213
-     - 822
+     - 809
      - packet parser, staged and applied configuration and sequence slopes, 16 read addresses, the status snapshot and
        the read mux
    * - ``clock_reset``
@@ -502,9 +500,9 @@ which moved into ``uplink_pkg``. Both change few cells.
      - 15
      - divider counter, the two clock gates, reset synchronizers and peer synchronizers
    * - total
-     - 120,377
-     - 14,864
-     - 14,738
+     - 119,468
+     - 14,668
+     - 14,604
      - with one tie cell at the top level, and 21 macros besides
 
 The estimator, the transform engine, the correction unit and symbol capture hold 58% of the cells, and the sample FIFO
@@ -513,7 +511,7 @@ digit products in the transform engine and four in the correction unit, and four
 units also has its own sine and cosine table, because they look up different phases in the same cycle and on different
 clocks.
 
-The unit figures add up to about 6% more than the flat synthesis of run flow-4. The flat synthesis optimizes across unit
+The unit figures add up to about 5% more than the flat synthesis of run flow-8 (113,414 cells). The flat synthesis optimizes across unit
 ports and removes logic whose outputs no other unit reads (see Unused logic below). ABC also maps each unit alone here,
 so inverters and buffers at the unit ports are not shared. The script leaves out the flow's buffers on pass-through wires.
 Note that a unit's count can move with changes elsewhere. The estimator moved by 552 cells (2%) between two runs of the
@@ -529,7 +527,7 @@ script in which only ``clock_reset`` had changed, most likely because ABC's resu
      - about 50,000
      - plan before RTL
    * - unit synthesis
-     - 120,377
+     - 119,468
      - ``scripts/unit_size.sh``, above
    * - flat synthesis
      - 113,623
@@ -549,7 +547,7 @@ first estimate, with about 13,500 um2 of cells beside 31,614 um2 of macros.
 
 Unused logic
    ``scripts/unit_size.sh`` also flattens the unit netlist and lists every cell outside the input cone of the block's
-   outputs, and every flop whose data input is on a tie cell. On this RTL it finds 247 cells, 46 of them flops, which
+   outputs, and every flop whose data input is on a tie cell. On this RTL it finds 246 cells, 46 of them flops, which
    exist only because the units are kept apart. Bits 11:8 of the BFN are formed in ``cpri_ingress`` and carried through
    ``sample_fifo``, but ``symbol_capture`` uses bits 7:0 only (the tag's frame number). ``bfp_compressor`` registers
    ``prb_first``, which ``packetizer`` reads only in an assertion. The flat synthesis removes both, so they are not in
