@@ -29,48 +29,48 @@ if {$closed} {
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
 set unconstrained [sta::redirect_string_end]
-set count [llength [regexp -all -inline -line {^\s*\S+/(D|SI|SE)\s*$} $unconstrained]]
-puts "shift clock probe: $count unconstrained flop inputs"
+set count 0
+regexp {There are (\d+) unconstrained endpoints} $unconstrained -> count
+puts "shift clock probe: $count unconstrained endpoints"
 if {$count} {
   set failed 1
 }
 
 # A FLOP BEHIND THE TRANSFORM DATAPATH GATE
 set gate [lindex [get_cells -hierarchical -filter "ref_name =~ ICG*" *u_fft_engine*u_datapath_gate*] 0]
-set gated_net [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
+# The tree below the gate is followed through its buffers, breadth first.
+set frontier [list [get_pins -of_objects $gate -filter "direction == output"]]
 set flop ""
-foreach pin [get_pins -of_objects $gated_net -filter "direction == input"] {
-  set cell [get_cells -of_objects $pin]
-  if {[get_property $cell is_sequential]} {
-    set flop $cell
-    break
-  }
-  # A tree buffer after the gate: follow its output once.
-  foreach next [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] \
-                  -filter "direction == input"] {
-    set next_cell [get_cells -of_objects $next]
-    if {[get_property $next_cell is_sequential]} {
-      set flop $next_cell
+for {set level 0} {$level < 12 && $flop eq "" && [llength $frontier]} {incr level} {
+  set next_frontier {}
+  foreach driver $frontier {
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+        set flop $cell
+        break
+      }
+      lappend next_frontier {*}[get_pins -of_objects $cell -filter "direction == output"]
+    }
+    if {$flop ne ""} {
       break
     }
   }
-  if {$flop ne ""} {
-    break
-  }
+  set frontier $next_frontier
 }
 if {$flop eq ""} {
-  puts "shift clock probe: no flop found within two levels of [get_full_name $gate]"
+  puts "shift clock probe: no flop found within twelve levels of [get_full_name $gate]"
   set failed 1
 } else {
   puts "shift clock probe: setup path to [get_full_name $flop], behind [get_full_name $gate]"
-  report_checks -path_delay max -to [get_pins -of_objects $flop -filter "direction == input && lib_pin_name == SI"] \
+  report_checks -path_delay max -to [get_pins -of_objects $flop -filter "direction == input && (lib_pin_name == SI || lib_pin_name == D)"] \
     -format full_clock_expanded -corner [lindex $::env(CORNERS) 0]
 }
 
 # SOURCE LATENCY AT A CLK_Q FLOP
 set clk_q_flop [lindex [all_registers -clock clk_q -edge_triggered] 0]
 puts "shift clock probe: hold path to [get_full_name $clk_q_flop] (clk_q)"
-report_checks -path_delay min -to [get_pins -of_objects $clk_q_flop -filter "direction == input && lib_pin_name == SI"] \
+report_checks -path_delay min -to [get_pins -of_objects $clk_q_flop -filter "direction == input && (lib_pin_name == SI || lib_pin_name == D)"] \
   -format full_clock_expanded -corner [lindex $::env(CORNERS) 0]
 
 if {$failed} {
