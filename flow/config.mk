@@ -90,6 +90,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl
 export GRT_HOLD_MARGIN       = 10
+# The legalization after a repair searches up to 3,000 sites and 1,000 rows (162 by 270 um), wider than the widest macro.
+export REPAIR_MAX_DISPLACEMENT = 3000 1000
 # Hold at FF is repaired after the slow corner's repair, in a session of its own with delay cells at the endpoint pins
 # (flow/eco_hold.tcl), from the SS setup slack that the slow corner's report lists (the Makefile's route target); the
 # ECO repeats it after its own SS changes. In the tree stage's paths of run flow-6 a BUFx2_ASAP7_75t_R hold cell took 12.0

@@ -12,7 +12,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+detailed_placement -max_displacement $::env(REPAIR_MAX_DISPLACEMENT)
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

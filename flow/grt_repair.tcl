@@ -20,7 +20,10 @@ foreach corner $::env(CORNERS) {
 repair_design -verbose
 repair_timing -setup -setup_margin 0 -verbose
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_buffer_percent 5 -verbose
-detailed_placement
+# repair_design puts wire repeaters along a net's route, which can be over the
+# middle of a macro, farther from a row than the placer's default search of
+# 500 sites and 100 rows (DPL-0036 on wire25066 in run flow-8).
+detailed_placement -max_displacement $::env(REPAIR_MAX_DISPLACEMENT)
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 
