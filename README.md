@@ -198,9 +198,12 @@ is missing. `scripts/routed_picture.sh`, which is not part of CI, also needs Ima
 * `scripts/own_checks.sh` runs the project's own checks on the final database: clock-tree insertion, skew per domain and
   crossing, and slew at every pin of the clock network, SLVT share, floorplan, divider phase, four-state and scan-shift
   simulations.
-* `make eco` runs the ECO in sessions of one corner each: a slow-corner setup list, the hold session at FF
-  (`flow/eco_hold.tcl`), and the routing session at SS (`flow/eco.tcl`), then the extraction and a timing report per
-  corner. `scripts/corner_probe.tcl` compares a database's hold with one corner and with both corners loaded
+* `make route` repairs the global routes with the slow corner alone, then repairs hold at FF in a session of the fast
+  corner alone (`flow/eco_hold.tcl`, within the SS setup slack that a slow-corner report of the same routes lists), and
+  routes the block. `make eco` runs the ECO in sessions of one corner each: the SS repair with its setup list
+  (`flow/eco.tcl`), the hold session at FF (`flow/eco_hold.tcl`) and the routing session (`flow/eco_finish.tcl`), then the
+  extraction and a timing report per corner. `make shift-clock-probe` shows the shift-mode clocks through the clock gates
+  in OpenSTA on a tree-built database (runs/shift-1_clock_gates_in_shift.rst). `scripts/corner_probe.tcl` compares a database's hold with one corner and with both corners loaded
   (runs/hold-1_one_corner_sessions.rst).
 * `scripts/layout_picture.sh ODB PNG` draws a placed database; with `PICTURE_CLOCK=1` it also marks the clock
   distribution, the regional drivers and the tree buffers (doc/clock_tree.png).
