@@ -30,9 +30,9 @@ The picture shows the released block (doc/layout_routed.png, the routing picture
 the packet pins on the east edge, core_clk alone in the middle of the south edge and the other clock, reset and scan pins
 at its east end. doc/layout.png is the placed block of run flow-3 (`scripts/layout_picture.sh` on its 3_place.odb).
 
-![Clock tree of run flow-7](doc/clock_tree.png)
+![Clock tree of run flow-8](doc/clock_tree.png)
 
-doc/clock_tree.png is the tree stage of run flow-7 (`PICTURE_CLOCK=1 scripts/layout_picture.sh` on its 4_cts.odb, tree
+doc/clock_tree.png is the tree stage of run flow-8 (`PICTURE_CLOCK=1 scripts/layout_picture.sh` on its 4_cts.odb, tree
 hooks of commit e48b461): the regional drivers (core_clk root buffers and gate copies) in blue at their regional taps,
 the trunk and distribution buffers in red (the central tap at the south edge of the working-memory macros), the local
 tree buffers in green, over the placed cells in grey and the macros in purple. doc/layout_flow7_route.png shows the
