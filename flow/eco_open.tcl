@@ -30,10 +30,23 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 
 remove_fillers
 global_route -start_incremental
-estimate_parasitics -global_routing
 if {[env_var_exists_and_non_empty ECO_INPUT_SPEF]} {
+  estimate_parasitics -global_routing
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_INPUT_SPEF)
+  }
+} else {
+  # On global routes alone, the estimate of every net is written out and read
+  # back over a placement estimate, so that the nets a repair adds take
+  # placement estimates until the session's incremental route at its end. With
+  # the global-route estimate kept, the router routed each new delay cell's
+  # net while the cells still stood unlegalized at their endpoint pins, and
+  # stopped on GRT-0183 (heap underflow in 3D maze routing, run flow-8).
+  set estimate $::env(RESULTS_DIR)/[file rootname $::env(ECO_OUTPUT_ODB)]_routes.spef
+  estimate_parasitics -global_routing -spef_file $estimate
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $estimate
   }
 }
 
