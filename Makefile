@@ -61,7 +61,7 @@ route-hold:
 	CHECK_ODB=5_1_grt_ss.odb CHECK_SDC=5_1_grt_ss.sdc CHECK_GLOBAL_ROUTE=1 CHECK_SETUP_FILE=$(RESULTS)/5_1_grt_setup_ss.txt CHECK_SETUP_BOUND=300 \
 	  $(ORFS) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/scripts/timing_report.tcl RUN_LOG_NAME_STEM=5_1_grt_report_ss
 	$(ORFS) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_1_grt_hold \
-	  ECO_INPUT_ODB=5_1_grt_ss.odb ECO_INPUT_SDC=5_1_grt_ss.sdc ECO_INPUT_SPEF= \
+	  ECO_INPUT_ODB=5_1_grt_ss.odb ECO_INPUT_SDC=5_1_grt_ss.sdc ECO_INPUT_SPEF= ECO_FULL_GLOBAL_ROUTE=1 \
 	  ECO_SETUP_FILE=5_1_grt_setup_ss.txt ECO_HANDED_NETS=5_1_grt_hold_nets.txt ECO_OUTPUT_ODB=5_1_grt.odb
 
 # The ECO reads the routed database (5_3_fillcell.odb) and writes 5_route.odb,

@@ -73,7 +73,16 @@ puts "ECO hold: [dict size $touched] nets handed on in $::env(ECO_HANDED_NETS)"
 # guides go with the database to the next session. Routed there instead, they
 # had no global route for the estimate (EST-0026, then GRT-0183 and EST-0104)
 # or kept their old guides (RSZ-0074); record flow-7.
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_hold.rpt
+# On global routes alone the route stage routes the whole block again: its
+# incremental route of about 4,800 nets after 2,900 delay cells stopped twice
+# on GRT-0183 (heap underflow in 3D maze routing) in run flow-8, on a delay
+# cell's net and then on an untouched one.
+if {[env_var_equals ECO_FULL_GLOBAL_ROUTE 1]} {
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_hold.rpt -congestion_iterations 30 \
+    -allow_congestion -verbose
+} else {
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_hold.rpt
+}
 
 # RESULT
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT_ODB)

@@ -29,7 +29,11 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
 remove_fillers
-global_route -start_incremental
+# With ECO_FULL_GLOBAL_ROUTE set, the session routes the whole block globally
+# at its end instead of incrementally (flow/eco_hold.tcl).
+if {![env_var_equals ECO_FULL_GLOBAL_ROUTE 1]} {
+  global_route -start_incremental
+}
 if {[env_var_exists_and_non_empty ECO_INPUT_SPEF]} {
   estimate_parasitics -global_routing
   foreach corner $::env(CORNERS) {
