@@ -95,12 +95,9 @@ proc eco_delay_cells {path_ends setup_of stages} {
     if {$iterm eq "NULL" || $iterm eq ""} {
       continue
     }
-    # A macro input's cells stand at the driver of its net. Placed at the
-    # macro pins, the cells of a capture macro's write data (up to six for each
-    # of 256 pins on one edge) crowded the channel at that edge, and the global
-    # router stopped on the net from one to its pin (GRT-0183, heap underflow in
-    # 3D maze routing, wd_in[248] in run flow-8). Two cells alone at that pin
-    # routed.
+    # A macro input's cells stand at the driver of its net, so that the cells
+    # of a capture macro's write data (up to six for each of 256 pins on one
+    # edge) do not crowd the channel along that edge.
     set box [$iterm getBBox]
     if {[[[$iterm getInst] getMaster] isBlock]} {
       foreach other [[$iterm getNet] getITerms] {

@@ -1,0 +1,83 @@
+flow-8: the mended RTL laid out, with hold at FF repaired before detailed routing
+================================================================================
+
+Run flow-8 lays out the RTL of commit 5cf4d5f (the U-plane header, the alignment loss, the tag entries and the pairing
+mends of record bench-3) from an empty build folder with ``python3 scripts/stages.py --cores 12`` in
+``/var/cache/uplink_build``. Synthesis through the tree stage ran at commit 5cf4d5f with the flow of that commit (the
+tree hooks of e48b461), and the route stage at commits b2dc0bb to its last fix below. The global route stage now repairs
+hold at FF in a session of the fast corner alone before detailed routing, so that the ECO only finishes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Minutes
+     - Notes
+   * - synthesis
+     - 7.9
+     - 113,414 cells
+   * - floorplan
+     - 2.1
+     -
+   * - placement
+     - 22.3
+     - beside the function group and a unit synthesis
+   * - clock tree
+     - 23.7
+     - beside CI
+   * - global route and repair, slow corner
+     - 25.3, three times
+     - no overflow; setup -242.6 to -66.9 ps (``u_fft_engine.rotate_i_high[23]`` during the repair), hold -52.4 to +10.1
+       ps with 303 hold buffers
+   * - hold at FF on the global routes
+     - about 20
+     - 2,951 delay cells, hold at FF -42.6 to -0.0 ps in the session's estimate; the whole block routed globally again,
+       no overflow, 1,395,365 um
+   * - detailed route
+     - 
+     -
+
+Tree stage
+----------
+
+The project's clock-tree check (``scripts/clock_tree_report.tcl``, functional mode, placement estimate with M5 clock
+wires) on 4_cts.odb:
+
+.. code-block:: text
+
+   FAIL clock_tree func slow insertion core_clk: 368.3 ps (cap 350 ps)
+   PASS clock_tree func slow insertion clk_h: 379.6 ps (cap 420 ps)
+   PASS clock_tree func slow insertion clk_q: 367.9 ps (cap 420 ps)
+   PASS clock_tree func slow skew core_clk: 42.9 ps (limit 80 ps), estimate: earliest or latest sink is a macro pin
+   PASS clock_tree func slow crossing clk_q to clk_h: 42.5 ps over 202 + 352 sinks (limit 80 ps)
+   FAIL clock_tree func slow slew core_clk: 102.9 ps at clock_distribution_5_0/A (BUFx16f_ASAP7_75t_SL), 10 of 4793 pins over (limit 80.0 ps from set_max_transition -clock_path)
+   FAIL clock_tree func slow slew cpri_clk: 129.3 ps at clkbuf_leaf_90_cpri_clk/A (BUFx16f_ASAP7_75t_SL), 27 of 3831 pins over (limit 80.0 ps from set_max_transition -clock_path)
+
+Skew within a domain is 34.7 to 50.3 ps at SS and 31.6 to 40.6 ps at FF, crossings 6.4 to 42.5 ps. The ECO's clock
+repeaters serve the slew misses. core_clk's latest arrival is 9 ps lower than in run flow-7 (377.1 ps) and still over its
+cap.
+
+Global route stage
+------------------
+
+The first two attempts stopped, each on a fault of the stage's scripts, fixed in the commit named:
+
+1. ``[ERROR DPL-0036] Detailed placement failed`` on ``wire25066``, a wire repeater that ``repair_design`` put over the
+   middle of a macro, beyond the placer's default search of 500 sites and 100 rows. The legalization after a repair now
+   searches 3,000 sites and 1,000 rows (commit 7e4e83b).
+2. The hold session at FF stopped in the incremental global route three times. First while it placed its cells
+   (``[ERROR GRT-0183] Net eco_hold_1224_net26797: heap underflow during 3D maze routing``, 1,224 cells in). With new
+   nets estimated from placement until the session's end (commit 898fa3f), at the end on a delay cell's net at the
+   capture macro pin ``wd_in[248]``, where two cells alone routed in a probe session. With a macro input's cells at its
+   net's driver (commit efffdf0), at the end on an untouched net (``net19660``). The cause in the router was not found.
+   The session now routes the whole block globally at its end (commit e55d836; 6.2 minutes, no overflow).
+
+.. code-block:: text
+
+   Global route before repair, slow: setup -242.6 ps, hold -52.4 ps, setup TNS -7678.5 ps
+   Global route after repair, slow: setup -66.9 ps, hold 10.1 ps, setup TNS -194.5 ps
+   timing_report: 1416 endpoints under 300 ps of setup at slow in .../5_1_grt_setup_ss.txt
+   ECO before fast: setup 317.7 ps, hold -42.6 ps, setup TNS 0.0 ps
+   ECO hold: pass 1, 2019 endpoints under 10 ps at FF
+   ECO after hold pass 3 fast: setup 317.7 ps, hold -0.0 ps, setup TNS 0.0 ps
+   ECO hold: 2951 delay cells at endpoint pins
