@@ -68,7 +68,8 @@ route-hold:
 # which the final stage reads. Each session loads one corner (see route). The
 # slow corner repairs clock slew, slew, setup and hold at SS on the extracted
 # parasitics and lists the SS setup slack; the fast corner then repairs hold at
-# FF from that list; the last session routes the nets of both.
+# FF from that list and routes the whole block globally, as the route stage
+# does; the last session routes the nets of both in detail.
 eco: $(RESULTS)/5_3_fillcell.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 	  ECO_EXTRACT_ODB=5_3_fillcell.odb ECO_EXTRACT_SPEF=5_4_eco_before.spef
@@ -76,7 +77,7 @@ eco: $(RESULTS)/5_3_fillcell.odb
 	  ECO_INPUT_ODB=5_3_fillcell.odb ECO_INPUT_SDC=5_1_grt.sdc ECO_INPUT_SPEF=5_4_eco_before.spef \
 	  ECO_SETUP_FILE=5_4_eco_setup_ss.txt ECO_HANDED_NETS=5_4_eco_nets.txt ECO_OUTPUT_ODB=5_4_eco_ss.odb
 	$(ORFS) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold \
-	  ECO_INPUT_ODB=5_4_eco_ss.odb ECO_INPUT_SDC=5_4_eco_ss.sdc ECO_INPUT_SPEF=5_4_eco_before.spef \
+	  ECO_INPUT_ODB=5_4_eco_ss.odb ECO_INPUT_SDC=5_4_eco_ss.sdc ECO_INPUT_SPEF=5_4_eco_before.spef ECO_FULL_GLOBAL_ROUTE=1 \
 	  ECO_SETUP_FILE=5_4_eco_setup_ss.txt ECO_HANDED_NETS_IN=5_4_eco_nets.txt ECO_HANDED_NETS=5_4_eco_hold_nets.txt \
 	  ECO_OUTPUT_ODB=5_4_eco_hold.odb
 	$(ORFS) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/eco_finish.tcl RUN_LOG_NAME_STEM=5_4_eco_route \

@@ -77,8 +77,11 @@ puts "ECO hold: [dict size $touched] nets handed on in $::env(ECO_HANDED_NETS)"
 # incremental route of about 4,800 nets after 2,900 delay cells stopped twice
 # on GRT-0183 (heap underflow in 3D maze routing) in run flow-8, on a delay
 # cell's net and then on an untouched one.
+# The ECO's hold session does the same: on a trial of its order on flow-8's
+# global routes, its incremental route of 1,452 nets stopped on GRT-0183 too,
+# and a whole-block route after that error stopped on GRT-0171.
 if {[env_var_equals ECO_FULL_GLOBAL_ROUTE 1]} {
-  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_hold.rpt -congestion_iterations 30 \
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_hold.rpt -congestion_iterations 30 \
     -allow_congestion -verbose
 } else {
   global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_hold.rpt

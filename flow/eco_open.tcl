@@ -35,7 +35,13 @@ if {![env_var_equals ECO_FULL_GLOBAL_ROUTE 1]} {
   global_route -start_incremental
 }
 if {[env_var_exists_and_non_empty ECO_INPUT_SPEF]} {
-  estimate_parasitics -global_routing
+  # Without the incremental route, nets that the repair adds are estimated
+  # from placement.
+  if {[env_var_equals ECO_FULL_GLOBAL_ROUTE 1]} {
+    estimate_parasitics -placement
+  } else {
+    estimate_parasitics -global_routing
+  }
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_INPUT_SPEF)
   }
