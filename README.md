@@ -7,16 +7,16 @@ drift: a phase ramp across the bins for the fractional part, a one-sample window
 on the reference-signal symbols by a least-squares slope and tracked by a second-order loop. The block is hardened flat in
 ASAP7 at a 1.0 GHz core clock with on-block 500 MHz and 250 MHz divided clocks, with 21 SRAM macros.
 
-**Release 1.1 is in progress and not signed off.** The RTL fixes of its two worst paths, the moved asynchronous clock pins,
-the buffered `scan_en` and the regional clock structure (gate copies on a balanced core_clk distribution) are in place.
-Run flow-7 took the structure through detailed routing (0 violations) and into the ECO, whose detailed route stopped
-twice on a pin without access and did not finish (runs/flow-7_one_corner_repair.rst).
-On the way it found why flow-6's hold repair did not converge: with both corners loaded in one session, OpenSTA times
-the divided clocks' path up to their gate copies with the other corner's delays, so the flow repaired hold misses that
-signoff, one corner a session, does not have (runs/hold-1_one_corner_sessions.rst). Every repair session now loads one
-corner. The core_clk latency misses its cap (414.7 ps at SS in the extracted routed database against 350 ps), and
-setup at SS misses by 19.3 ps in one sum of the transform in the estimate after the ECO's repair. Release 1.0 below is the last release
-that went through `make signoff`.
+**Release 1.1 is in progress and not signed off.** Its RTL (commit 5cf4d5f) sends O-RAN's 18-byte U-plane header
+with startSymbolId 0 to 13, keeps a loss of CPRI alignment in order with the instants already received, gives symbol
+tag entries only to captured windows and frees them when the symbol has left, and breaks reference pairing after any
+number of configuration changes or restarts (runs/bench-3_header_and_in_flight.rst; bench, coverage and mutants pass).
+The shift SDC times every flop behind the clock gates at its real clock arrival (runs/shift-1_clock_gates_in_shift.rst).
+Run flow-8 lays this RTL out from an empty build folder with the regional clock structure of run flow-7, and repairs
+hold at FF on the global routes before detailed routing (runs/flow-8_mended_rtl.rst). At this revision it has reached
+detailed routing; the ECO, the final stage and `make signoff` of release 1.1 have not run. The core_clk latency misses
+its cap at the tree stage (368.3 ps at SS against 350 ps). Release 1.0 below is the last release that went through
+`make signoff`.
 
 **Release 1.0 (commit dbaa2e9) is not signed off.** Its `make signoff` gave SIGNOFF OPEN: 26 checks pass, and slack
 (setup at SS -19.1 ps, hold at FF -2.4 ps) and electrical (13 data pins over 320 ps of slew at SS, 15 at FF) fail only on
@@ -45,6 +45,12 @@ macros, not wires). No picture of the flow's final report exists for release 1.1
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
+| Header, alignment loss, tag entries, pairing wraps | tests fail before the mends and pass after | each of the twelfth run's tests fails on commit 831281c; on 5cf4d5f bench 17 of 17, coverage and mutants pass (the two survivors of bench-2), 48 s of simulation | bench-3 |
+| Logic checks on the mended netlist | pass | rtl 7 of 7 (1,780 s), equiv 6 of 6, structure 6 of 6, crossings 8 of 8 | `signoff run --only rtl,equiv,structure,crossings -D stage=5_1_grt` on run flow-8 |
+| Shift-mode clocks in OpenSTA | every flop timed at its real arrival | 0 of 20 gates without a clock edge and 0 unconstrained endpoints (5,198 with the old SDC) | shift-1 |
+| Latest register arrival, tree stage | caps 350 (core_clk) and 420 ps at SS | core_clk 368.3 ps (**over**), clk_h 379.6, clk_q 367.9 ps; skew 34.7 to 50.3 ps at SS; crossings 6.4 to 42.5 ps; 10 core_clk, 27 cpri_clk and 5 pkt_clk tree pins over 80 ps of slew | flow-8 tree stage, own clock-tree check without SPEF |
+| Global route and hold at FF before detailed routing | no overflow, hold repaired at both corners | slow corner: setup -242.6 to -66.9 ps, hold -52.4 to +10.1 ps; fast corner: hold -42.6 to -0.0 ps with 2,951 delay cells in the estimate; no overflow after the whole-block route, 1,395,365 um | flow-8 route stage |
+| CI on the mended RTL | pass | 7 of 7 in 4,080 s on a clean clone with an empty HOME and `CI_CORES=3`, beside run flow-8 (ci-7, commit 7e4e83b) | ci-7 |
 | Capture read select | one register for each half of the read mux, kept through synthesis | both copies, each feeding only its half (`make check-synth`, which fails on a merged copy) | flow-6 synthesis |
 | Rotation sums | close without a clock delay | carry-save reduction and a carry-propagate add split into two 13-bit halves; placed WNS at SS +0.2 ps after the placement repair | flow-6 placement |
 | Bench with the changed RTL | pass, figures unchanged | 16 of 16; 41,763 cycles, 44,444 ns; coverage 98.7% / 98.2%; mutants 29 of 30 and 18 of 20 | signoff bench, coverage, mutants on the changed RTL; ci-3 |
