@@ -34,8 +34,16 @@ hold at FF in a session of the fast corner alone before detailed routing, so tha
      - 2,951 delay cells, hold at FF -42.6 to -0.0 ps in the session's estimate; the whole block routed globally again,
        no overflow, 1,395,365 um
    * - detailed route
+     - 148.3
+     - 39,387, 5,337, 3,554, 111, 2, 1, 1, 0 violations; 1,183,867 um; 32.0 GB peak at 12 threads (run flow-7: 98.5
+       minutes, 38,460 and 5,324 after its first two passes)
+   * - ECO
+     - not run
+     - the ECO of this revision was tried only on the global routes (below); it did not fit in the time left
+   * - final
      - 
-     -
+     - on the routed database without the ECO: 5_3_fillcell.odb copied to 5_route.odb, as the stock flow does, and
+       ``make final``
 
 Tree stage
 ----------
@@ -81,3 +89,17 @@ The first two attempts stopped, each on a fault of the stage's scripts, fixed in
    ECO hold: pass 1, 2019 endpoints under 10 ps at FF
    ECO after hold pass 3 fast: setup 317.7 ps, hold -0.0 ps, setup TNS 0.0 ps
    ECO hold: 2951 delay cells at endpoint pins
+
+ECO trial on the global routes
+------------------------------
+
+The ECO's new session order (SS repair, then hold at FF, then the detailed route) was tried on 5_1_grt.odb without
+parasitics, two threads, beside the detailed route. The SS session ran through (setup in its estimate -170.4 ps before,
+at ``u_capture_memory.read_top[14]``, and -4.9 ps after, at ``u_fft_engine.rotate_i_high[23]``; 26 clock repeaters; 602
+nets handed on). The hold session's incremental route of 1,452 nets stopped on ``[ERROR GRT-0183] Net
+eco_hold_295028665_net28786: heap underflow during 3D maze routing``, and a whole-block route after that error in the
+same session stopped on ``[ERROR GRT-0171] Invalid index for position (377, 208)``. With new nets estimated from
+placement and the whole block routed globally at the session's end (commit 7955816), the session ran through (7.2
+minutes of global route, no overflow). The routing session was not tried. The -170.4 ps at the start, against -66.9 ps
+after the route stage's slow-corner repair, was not traced; the delay cells of the hold session at FF are the change
+between the two.
