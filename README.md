@@ -25,10 +25,11 @@ insertion caps, the skew within each domain and two crossings. The release recor
 
 ![Routed block](doc/layout_routed.png)
 
-The picture shows the released block (doc/layout_routed.png, the routing picture of the flow's final report, reduced by
-`scripts/routed_picture.sh`): the SRAM macros in pale green, M2 to M7 wiring over them, the CPRI pins on the west edge,
-the packet pins on the east edge, core_clk alone in the middle of the south edge and the other clock, reset and scan pins
-at its east end. doc/layout.png is the placed block of run flow-3 (`scripts/layout_picture.sh` on its 3_place.odb).
+The picture is run flow-8's final database, routed without the ECO (doc/layout_routed.png, the routing picture of the
+flow's final report, reduced by `scripts/routed_picture.sh`): the SRAM macros in pale green, M2 to M7 wiring over them,
+the CPRI pins on the west edge, the packet pins on the east edge, core_clk alone in the middle of the south edge and the
+other clock, reset and scan pins at its east end. doc/layout.png is the placed block of run flow-3 (`scripts/layout_picture.sh`
+on its 3_place.odb).
 
 ![Clock tree of run flow-8](doc/clock_tree.png)
 
@@ -37,7 +38,7 @@ hooks of commit e48b461): the regional drivers (core_clk root buffers and gate c
 the trunk and distribution buffers in red (the central tap at the south edge of the working-memory macros), the local
 tree buffers in green, over the placed cells in grey and the macros in purple. doc/layout_flow7_route.png shows the
 cells of run flow-7's routed database before the ECO (5_3_fillcell.odb, `scripts/layout_picture.sh`; it draws cells and
-macros, not wires). No picture of the flow's final report exists for release 1.1, since run flow-7's ECO did not finish.
+macros, not wires).
 
 ## Status
 
