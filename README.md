@@ -13,10 +13,14 @@ tag entries only to captured windows and frees them when the symbol has left, an
 number of configuration changes or restarts (runs/bench-3_header_and_in_flight.rst; bench, coverage and mutants pass).
 The shift SDC times every flop behind the clock gates at its real clock arrival (runs/shift-1_clock_gates_in_shift.rst).
 Run flow-8 lays this RTL out from an empty build folder with the regional clock structure of run flow-7, and repairs
-hold at FF on the global routes before detailed routing (runs/flow-8_mended_rtl.rst). At this revision it has reached
-detailed routing; the ECO, the final stage and `make signoff` of release 1.1 have not run. The core_clk latency misses
-its cap at the tree stage (368.3 ps at SS against 350 ps). Release 1.0 below is the last release that went through
-`make signoff`.
+hold at FF on the global routes before detailed routing (runs/flow-8_mended_rtl.rst). It routed with 0 violations. Its
+ECO did not run: the final stage and `signoff run signoff/uplink_converter.toml -j 12` ran on the routed database
+without it (5_3_fillcell.odb copied to 5_route.odb, as the stock flow does), so this is not a `make signoff` run and
+nothing of release 1.1 is recorded with `--record` or `--release`. On that database signoff fails on slack (setup at SS
+-210.9 ps at the capture read mux, 57 endpoints; hold at FF -21.8 ps at working-memory write addresses, 160 endpoints;
+hold at TT -1 ps at one) and electrical (222 data pins over 320 ps of slew at SS), which the ECO's SS and FF sessions are
+there to repair. The core_clk latency misses its cap at the tree stage (368.3 ps at SS against 350 ps). Release 1.0
+below is the last release that went through `make signoff`.
 
 **Release 1.0 (commit dbaa2e9) is not signed off.** Its `make signoff` gave SIGNOFF OPEN: 26 checks pass, and slack
 (setup at SS -19.1 ps, hold at FF -2.4 ps) and electrical (13 data pins over 320 ps of slew at SS, 15 at FF) fail only on
