@@ -197,6 +197,15 @@ placement parasitics unless the record says otherwise. DRC counts are not given 
      - none
      - 0 after the route stage
      - tree stage core_clk 377.1, clk_h 384.9, clk_q 383.7 ps; routed core_clk 414.7, clk_h 409.3, clk_q 415.9 ps
+   * - flow-8
+     - 5cf4d5f RTL, e48b461 tree, 7e4e83b to e55d836 route
+     - final stage and signoff on the routed database without the ECO
+     - -66.9 after the global-route repair; -210.9 in signoff (SS, extracted)
+     - -194.5 after the global-route repair; -2,861 in signoff
+     - FF -21.8 in signoff (160 endpoints), after 2,951 delay cells on the global routes
+     - none
+     - 0 after the route stage (148 minutes)
+     - tree stage core_clk 368.3, clk_h 379.6, clk_q 367.9 ps; 113,414 cells synthesized
    * - bench-3
      - 831281c before the mends, 5cf4d5f RTL, fb73aeb bench
      - function group
@@ -221,5 +230,5 @@ placement parasitics unless the record says otherwise. DRC counts are not given 
 Records: ``flow-1_first_synthesis_and_placement.rst``, ``bench-1_yosys_read_simulation.rst``,
 ``flow-2_placement_with_scan.rst``, ``bench-2_function_group.rst``, ``flow-3_full_pass.rst``, ``flow-4_routed_to_gds.rst``,
 ``checks-1_own_check_faults.rst``, ``cts-1_tree_trials.rst``, ``flow-5_gated_clocks.rst``, ``eco-1_extracted_repair.rst``, ``release-1.rst``, ``eco-3_incremental_route.rst``, ``cts-2_regional_tree_trials.rst``,
-``flow-6_regional_clock_gates.rst``, ``hold-1_one_corner_sessions.rst``, ``flow-7_one_corner_repair.rst``, ``bench-3_header_and_in_flight.rst``, ``shift-1_clock_gates_in_shift.rst``. The CI timing runs ci-1 to ci-7 are
+``flow-6_regional_clock_gates.rst``, ``hold-1_one_corner_sessions.rst``, ``flow-7_one_corner_repair.rst``, ``bench-3_header_and_in_flight.rst``, ``shift-1_clock_gates_in_shift.rst``, ``flow-8_mended_rtl.rst``. The CI timing runs ci-1 to ci-7 are
 recorded in the README.
