@@ -10,6 +10,13 @@ Every figure in these notes comes from the release run of release 1.0 (commit db
 run. Through detailed routing that run repeats run flow-5 exactly, so the outline, pins, grid and scan chains of the two
 are the same. The block is not signed off (see the README).
 
+Release 1.1 is not yet released. Its run flow-8 has the regional clock structure and the moved clock pins, and its
+final database (routed, without the ECO) gives at TT, from ``make integration-figures FIGURES_CORNERS=TT``: mean
+register clock arrivals of 298.6 ps on core_clk, 289.1 ps on clk_h, 283.8 ps on clk_q, 155.6 ps on cpri_clk and 124.4
+ps on pkt_clk (latest 361.8, 358.4, 399.5, 221.8 and 151.2 ps), packet clock-to-output of 192.9 to 369.4 ps at 10 fF
+(``pkt_in_ready`` latest), and 6.65 mW in the clock network of 93.6 mW per instance. Its SS and FF figures and its views
+are not written.
+
 Placement
 ---------
 
