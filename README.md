@@ -76,25 +76,21 @@ macros, not wires).
 
 Open for release 1.1:
 
-* The latest core_clk register arrival is over the 350 ps cap: 377.1 ps at SS at the tree stage (placement estimate,
-  clock wires on M5), 456.9 ps in the extracted routed database before the ECO's clock repeaters and 414.7 ps as the
-  ECO read it after them. In the routed database the divided clocks are over 420 ps too (454.7 and 504.2 ps) and clk_q's
-  skew is 121.3 ps at SS, with 50 clock pins over 80 ps of slew before the repeaters. The builder leaves a few leaf buffers of four local
-  trees 40 to 60 ps behind the rest and the balancing takes every tree to them; the local trees on M2 to M4 come out
-  about 38 ps slower once routed than the tree stage estimates. Four attempts at the tree stage are recorded (trials 8
-  to 11 of cts-2); the release goes on from flow-7's routed database with this miss.
-* Setup at SS misses by 19.3 ps after the ECO's repair at `u_fft_engine.rotate_i_high[23]`, the carry of the 26-bit
-  three-operand sum `ic_high + qs_high + rounding`. Moving the rounding term into the stage before would leave a
-  two-operand add there; it was not tried, since it changes the RTL and every check on it.
-* Hold at FF: 70 endpoints keep up to -17.3 ps after the ECO's hold session, where the SS setup slack leaves no room
-  for a delay cell (`u_fft_engine.qs_low`, `rotate_i_low`, capture read flops); their launch and capture clocks differ
-  by more at one corner than at the other.
-* The ECO's detailed route of 6,235 nets with the other wires kept stopped twice in its third pass on DRT-1231, each
-  time at an untouched flop pin that the routed database gives an access point (run flow-7), so the ECO, the final
-  stage, `make signoff` (with `--record` and `--release`), the views, the clock power by domain and the layout
-  pictures of the routed 1.1 block are not done. The stage's whole-block reroute, or a route that stops before the
-  third pass, are the next steps.
-* CI takes 25 to 33 minutes (1,480 s in the CI run of commit f3e4fff; ci-3 and ci-4 beside other runs), over the 20 aimed at.
+* The ECO of run flow-8 did not run, so the final database carries no ECO repair and no clock repeaters. The ECO's
+  session order (SS repair, hold at FF, detailed route) ran on flow-8's global routes only, where its FF session's
+  incremental global route stopped on GRT-0183; that session now routes the whole block globally and has not run on a
+  routed database. The ECO, the final stage, `make signoff` with `--record` and `--release`, the views with
+  `make check-views` and the SS and FF integration figures of release 1.1 are the next steps.
+* On the routed database without the ECO, signoff fails on setup at SS (-210.9 ps at the capture read mux, 57
+  endpoints), hold at FF (-21.8 ps at working-memory write addresses, 160 endpoints) and TT (-1 ps, one endpoint), data
+  slew (222 pins over 320 ps at SS) and clock slew at TT (88 pins over 60 ps).
+* The latest core_clk register arrival is over the 350 ps cap: 368.3 ps at SS at flow-8's tree stage, 377.1 ps at
+  flow-7's and 414.7 ps in flow-7's extracted routed database after its clock repeaters. Four attempts at the tree stage
+  are recorded (trials 8 to 11 of cts-2); the release goes on with this miss.
+* Setup at SS missed by 19.3 ps after flow-7's ECO repair at `u_fft_engine.rotate_i_high[23]`, the carry of the 26-bit
+  three-operand sum `ic_high + qs_high + rounding`; moving the rounding term into the stage before was not tried.
+* CI takes 25 to 68 minutes depending on the cores it gets (4,080 s with `CI_CORES=3` beside a flow run), over the 20
+  aimed at.
 * The cell count, the scan chain split and the surviving mutants of release 1.0 (below) stay as they are.
 
 ### Release 1.0
