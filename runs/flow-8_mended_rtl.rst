@@ -103,3 +103,37 @@ placement and the whole block routed globally at the session's end (commit 79558
 minutes of global route, no overflow). The routing session was not tried. The -170.4 ps at the start, against -66.9 ps
 after the route stage's slow-corner repair, was not traced; the delay cells of the hold session at FF are the change
 between the two.
+
+Sign-off without the ECO
+------------------------
+
+``make final`` on 5_3_fillcell.odb copied to 5_route.odb (with 5_1_grt.sdc as 5_route.sdc, as the stock flow copies
+them), then ``signoff run signoff/uplink_converter.toml -j 12`` without ``--record``, 85 minutes:
+
+.. code-block:: text
+
+   FAIL  slack        43 of 48 items passed, 1463 s
+         fail setup/func/SS: -0.21086 ns (at least 0), u_capture_memory.slice_pair_top[0]$_DFFE_PP_/QN to u_capture_memory.read_top[10]$_DFFE_PP_/D; 57 of 33218 endpoints miss, by 2.861 ns in all
+         fail hold/func/FF: -0.021793 ns (at least 0), u_fft_engine.work_write_address[13]$_DFF_P_/QN to u_working_memory.g_set[0].g_bank[1].u_sram.u_macro/waddr_in[6]; 160 of 33215 endpoints miss, by 0.9549 ns in all
+         fail hold/func/TT: -0.001 ns (at least 0), u_fft_engine.work_write_address[10]$_DFF_P_/QN to u_working_memory.g_set[0].g_bank[1].u_sram.u_macro/waddr_in[3]; 1 of 33215 endpoints miss, by 0.001 ns in all
+   OPEN  electrical   7 of 13 items passed, 1457 s
+         fail slew/func/SS: 222 pins over; worst _168368_/B 0.5965 ns (at most 0.32), _167805_/B 0.5772 ns (at most 0.32)
+   FAIL  clocks       32 of 34 items passed, 2820 s
+         fail slew/func/TT: 83.026 ps (at most 60), u_drift_estimator.angle_buffer[28]$_DFFE_PP_/CLK; 88 of 14620 pins over
+   PASS  ir           2 of 2 items passed, 3502 s
+   PASS  drc          3 of 3 items passed, 4212 s
+   PASS  gatesim      24 of 24 items passed, 4245 s
+   PASS  mutants      2 of 2 items passed, 4258 s
+   FAIL  record       14 of 18 items passed, 0 s
+   figures: ... power_mw=145.13 period_ns=1 setup_slack_ns=-0.21086 hold_slack_ns=-0.021793 ...
+   SIGNOFF FAIL uplink_converter (not signed off): 25 passed; failed: slack, clocks, record; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The shift mode repeats the functional figures. The ECO's SS session is there for the setup, data slew and clock slew
+misses and its FF session for hold; neither ran on this database. ``record`` fails because runs/signoff.csv holds
+release 1.0's figures and this run was not recorded. The project's own checks (``scripts/own_checks.sh``) were started
+after signoff and their result is not in this record.
+
+``make integration-figures FIGURES_CORNERS=TT`` on the same database and signoff's power report: 93.6 mW per instance,
+6.65 mW of it in the clock network (core_clk 4.10, clk_h 1.20, clk_q 0.85, cpri_clk 0.34, pkt_clk 0.16 mW).
+
+Not run: the ECO on the routed database, ``make signoff``, ``--record``, ``--release``, the views.

@@ -16,7 +16,9 @@ Run flow-8 lays this RTL out from an empty build folder with the regional clock 
 hold at FF on the global routes before detailed routing (runs/flow-8_mended_rtl.rst). It routed with 0 violations. Its
 ECO did not run: the final stage and `signoff run signoff/uplink_converter.toml -j 12` ran on the routed database
 without it (5_3_fillcell.odb copied to 5_route.odb, as the stock flow does), so this is not a `make signoff` run and
-nothing of release 1.1 is recorded with `--record` or `--release`. On that database signoff fails on slack (setup at SS
+nothing of release 1.1 is recorded with `--record` or `--release`. It gave SIGNOFF FAIL with 25 checks passed (DRC,
+LVS, routing, grid and IR drop, power 145.1 mW, gatesim, mutants, equiv, rtl and crossings among them), failed slack,
+clocks and record (its figures are not recorded), and open electrical. On that database signoff fails on slack (setup at SS
 -210.9 ps at the capture read mux, 57 endpoints; hold at FF -21.8 ps at working-memory write addresses, 160 endpoints;
 hold at TT -1 ps at one) and electrical (222 data pins over 320 ps of slew at SS), which the ECO's SS and FF sessions are
 there to repair. The core_clk latency misses its cap at the tree stage (368.3 ps at SS against 350 ps). Release 1.0
