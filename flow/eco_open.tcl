@@ -48,10 +48,11 @@ if {[env_var_exists_and_non_empty ECO_INPUT_SPEF]} {
 } else {
   # On global routes alone, the estimate of every net is written out and read
   # back over a placement estimate, so that the nets a repair adds take
-  # placement estimates until the session's incremental route at its end. With
-  # the global-route estimate kept, the router routed each new delay cell's
-  # net while the cells still stood unlegalized at their endpoint pins, and
-  # stopped on GRT-0183 (heap underflow in 3D maze routing, run flow-8).
+  # placement estimates until the session's global route at its end. With the
+  # global-route estimate kept, the router routed each new delay cell's net as
+  # it was added and stopped on GRT-0183 (heap underflow in 3D maze routing,
+  # run flow-8); the same error came back at the session's end, so its cause
+  # is not the unlegalized cells.
   set estimate $::env(RESULTS_DIR)/[file rootname $::env(ECO_OUTPUT_ODB)]_routes.spef
   estimate_parasitics -global_routing -spef_file $estimate
   estimate_parasitics -placement
