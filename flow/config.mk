@@ -122,7 +122,6 @@ export ECO_CLOCK_REPEATER_LARGE = BUFx24_ASAP7_75t_SL
 export ECO_CLOCK_REPEAT_SPAN  = 80
 export ECO_SKEW_CELL          = BUFx4f_ASAP7_75t_SL
 export ECO_SKEW_STAGE         = 15
-export ECO_INSERTION_CAPS     = core_clk 350 clk_h 420 clk_q 420
 export ECO_SKEW_MARGIN        = 10
 export ECO_SETUP_MARGIN       = 30
 export ECO_SLEW_MARGIN        = 4

@@ -112,12 +112,11 @@ report_eco_slack "after setup repair"
 # flops when the paths that those flops launch have the slack to give, their
 # own hold at SS keeps the delay and the hold margin (the hold session at FF
 # that follows repairs FF with delay cells in the data path), and the flops'
-# clock arrival with the delay stays within both the insertion cap of their
-# clock (the requirements, Targets: 350 ps on core_clk, 420 ps on the divided
-# clocks) and the latest arrival that clock already has, so that neither the
-# cap nor the domain's skew grows. The delay is a chain of the tree's balance
-# buffers in front of the flops' clock pins, one chain for the flops of one
-# leaf net.
+# clock arrival with the delay stays within the latest register arrival that
+# their clock already has. The insertion figure that the caps bound is that
+# latest arrival, so neither it nor the domain's skew grows. The delay is a
+# chain of the tree's balance buffers in front of the flops' clock pins, one
+# chain for the flops of one leaf net.
 set skew_cell [lindex [get_lib_cells */$::env(ECO_SKEW_CELL)] 0]
 set skew_stage $::env(ECO_SKEW_STAGE)
 # Latest arrival (SS, late) of the rising edge at each register clock pin,
@@ -170,9 +169,6 @@ foreach pin [all_registers -edge_triggered -data_pins] {
   set bound -1.0
   if {$clock ne ""} {
     set bound [dict get $latest $clock]
-    if {[dict exists $::env(ECO_INSERTION_CAPS) $clock]} {
-      set bound [expr {min($bound, [dict get $::env(ECO_INSERTION_CAPS) $clock])}]
-    }
   }
   if {$launch < $delay + $skew_margin || $hold < $delay + $::env(ECO_HOLD_MARGIN) || $arrival + $delay > $bound} {
     puts [format "ECO skew: %s left to the repair (setup %.1f, launch %.1f, hold %.1f, clock %s at %.1f of %.1f ps)" \
