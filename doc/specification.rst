@@ -754,15 +754,13 @@ Insertion and skew
 
 Intended skew
    Where a setup miss remains after the ECO's sizing and its capture flop launches paths with enough slack, the ECO puts
-   a chain of BUFx4f between the flop's leaf net and its clock pin, only where the flop's own hold at SS keeps the chain's
-   delay and the hold margin, and only where the flop's clock arrival with the chain stays within its clock's insertion
-   cap and within the latest arrival that clock already has, so that neither the cap nor the domain's skew grows
-   (``flow/eco.tcl``). Hold at FF behind such a chain is the ECO's second session's, with delay cells in the data path.
-   In release 1.0 the ECO gave such chains to the five ``u_phase_correction.i_low`` flops of the five-operand sum (four
-   stages, about 95 ps at SS) and one datapath flop, with no bound, and they set core_clk's latest register arrival.
-   Release 1.1 reduces that sum by carry-save in the stage before and splits its carry-propagate add over two stages
-   (Correction), so that it needs no clock delay. While core_clk's latest arrival stands over its cap, no core_clk flop takes a
-   chain.
+   a chain of BUFx4f between the flop's leaf net and its clock pin. It does so only where the flop's own hold at SS keeps
+   the chain's delay and the hold margin, and only where the flop's clock arrival with the chain stays within the latest
+   register arrival that its clock already has, so that neither the insertion figure nor the domain's skew grows
+   (``flow/eco.tcl``). Hold at FF behind such a chain is repaired by the ECO's second session, with delay cells in the
+   data path. In run flow-8 the carry flops of the rotation sum ``ic_high + qs_high + rounding``
+   (``u_fft_engine.rotate_i_high[22]`` and ``[23]``) take three stages for the 39.3 ps asked at SS, and stay under
+   core_clk's latest register arrival of 425.3 ps in the extracted routes.
 
 Clock slew
    ``signoff`` holds clock pins to 60 ps at TT. For the same load the kit's clock buffers and gates switch 1.28 to 1.42
