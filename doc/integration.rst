@@ -10,12 +10,45 @@ Every figure in these notes comes from the release run of release 1.0 (commit db
 run. Through detailed routing that run repeats run flow-5 exactly, so the outline, pins, grid and scan chains of the two
 are the same. The block is not signed off (see the README).
 
-Release 1.1 is not yet released. Its run flow-8 has the regional clock structure and the moved clock pins, and its
-final database (routed, without the ECO) gives at TT, from ``make integration-figures FIGURES_CORNERS=TT``: mean
-register clock arrivals of 298.6 ps on core_clk, 289.1 ps on clk_h, 283.8 ps on clk_q, 155.6 ps on cpri_clk and 124.4
-ps on pkt_clk (latest 361.8, 358.4, 399.5, 221.8 and 151.2 ps), packet clock-to-output of 192.9 to 369.4 ps at 10 fF
-(``pkt_in_ready`` latest), and 6.65 mW in the clock network of 93.6 mW per instance. Its SS and FF figures and its views
-are not written.
+Release 1.1 is not yet released. Its run flow-8 has the regional clock structure and the moved clock pins. Its final
+database, after the ECO, gives these figures from ``make integration-figures`` (one session a corner, the final stage's
+SPEF, functional SDC), and its views pass ``make check-views`` within 6.0 ps in setup and 4.0 ps
+in hold at every port. Packet clock-to-output is given at a 10 fF load, and ``pkt_in_ready`` is the latest output at
+every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - core_clk register arrival, mean and latest
+     - 372.7, 470.5
+     - 308.8, 395.9
+     - 277.9, 361.1
+   * - clk_h register arrival, mean and latest
+     - 362.7, 446.5
+     - 300.2, 372.0
+     - 269.8, 336.6
+   * - clk_q register arrival, mean and latest
+     - 355.8, 444.0
+     - 294.2, 370.3
+     - 263.9, 334.3
+   * - cpri_clk register arrival, mean and latest
+     - 192.9, 243.2
+     - 154.9, 197.1
+     - 136.0, 174.7
+   * - pkt_clk register arrival, mean and latest
+     - 155.6, 203.6
+     - 124.7, 163.6
+     - 109.2, 143.5
+   * - Packet clock-to-output, earliest to latest
+     - 257.2 to 500.5
+     - 193.0 to 369.6
+     - 157.5 to 295.9
+
+At TT the clock network takes 6.68 mW of the 93.7 mW of the per-instance power report of that run's ``make signoff``.
 
 Placement
 ---------

@@ -712,11 +712,11 @@ Clock power
    keeps every tree below a gate at its divided rate, which is why the gates are copied per region instead of the
    divided domains being clocked by core_clk with enables, which would run every divided-domain register's clock pin
    and its tree at 1 GHz. A copy is made for a group of 20 sinks or more, so that a region's divided sinks
-   do not hang on a 1 GHz branch of another region. On run flow-8's final database (routed, without the ECO) the same
-   count gives the clock network 6.65 mW at TT: 4.10 mW on core_clk, the distribution and the gates included, 1.20 mW on
-   clk_h, 0.85 mW on clk_q, 0.34 mW on cpri_clk and 0.16 mW on pkt_clk, 7.1% of signoff's per-instance report
-   (93.6 mW with the SRAM macros' Liberty power; ``make integration-figures FIGURES_CORNERS=TT`` on that run's power
-   report). That run has no ECO clock repeaters, and 88 clock pins are over signoff's 60 ps clock slew at TT.
+   do not hang on a 1 GHz branch of another region. On run flow-8's final database, after its ECO, the same count gives
+   the clock network 6.68 mW at TT: 4.14 mW on core_clk, the distribution and the gates included, 1.21 mW on clk_h,
+   0.85 mW on clk_q, 0.33 mW on cpri_clk and 0.16 mW on pkt_clk, 7.1% of signoff's per-instance report (93.7 mW with
+   the SRAM macros' Liberty power; ``make integration-figures`` on the power report of that run's ``make signoff``).
+   56 of its clock pins are over signoff's 60 ps clock slew at TT.
 
 Insertion and skew
    The caps are 350 ps on core_clk and 420 ps on the divided clocks at SS, with the 5% late derate, and the skew limit is

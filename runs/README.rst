@@ -198,14 +198,14 @@ placement parasitics unless the record says otherwise. DRC counts are not given 
      - 0 after the route stage
      - tree stage core_clk 377.1, clk_h 384.9, clk_q 383.7 ps; routed core_clk 414.7, clk_h 409.3, clk_q 415.9 ps
    * - flow-8
-     - 5cf4d5f RTL, e48b461 tree, 7e4e83b to e55d836 route
-     - final stage and signoff on the routed database without the ECO
-     - -66.9 after the global-route repair; -210.9 in signoff (SS, extracted)
-     - -194.5 after the global-route repair; -2,861 in signoff
-     - FF -21.8 in signoff (160 endpoints), after 2,951 delay cells on the global routes
+     - 5cf4d5f RTL, e48b461 tree, 7e4e83b to e55d836 route, 9b9b887 ECO, cec9377 sign-off
+     - ``make signoff`` after the ECO (SIGNOFF FAIL, 25 passed)
+     - -66.9 after the global-route repair; -210.9 in signoff without the ECO; -15.5 in signoff after it
+     - -2,861 in signoff without the ECO; -15.5 after it
+     - FF -17.1 in signoff after the ECO (195 endpoints); -21.8 without it (160)
      - none
-     - 0 after the route stage (148 minutes)
-     - tree stage core_clk 368.3, clk_h 379.6, clk_q 367.9 ps; 113,414 cells synthesized
+     - 0 after the route stage (148 minutes) and after the ECO's route (93 minutes)
+     - 117,609 logic cells, 16,022 um2 of cells; insertion at SS core_clk 470.5, clk_h 446.5, clk_q 444.0 ps
    * - bench-3
      - 831281c before the mends, 5cf4d5f RTL, fb73aeb bench
      - function group

@@ -136,4 +136,105 @@ after signoff and their result is not in this record.
 ``make integration-figures FIGURES_CORNERS=TT`` on the same database and signoff's power report: 93.6 mW per instance,
 6.65 mW of it in the clock network (core_clk 4.10, clk_h 1.20, clk_q 0.85, cpri_clk 0.34, pkt_clk 0.16 mW).
 
-Not run: the ECO on the routed database, ``make signoff``, ``--record``, ``--release``, the views.
+ECO on the routed database
+--------------------------
+
+``python3 scripts/stages.py --cores 12`` at commit 9b9b887 ran the ECO on 5_3_fillcell.odb and the final stage, 2 hours
+23 minutes in all. A first start at the commit before was stopped in its hold session: its SS session had refused the
+clock delay at the two carry flops of the rotation sum, since the guard took the lower of core_clk's 350 ps cap and its
+latest register arrival, and core_clk's latest arrival in the extracted routes is already 425.3 ps.
+
+.. code-block:: text
+
+   ECO before slow: setup -210.9 ps, hold 5.5 ps, setup TNS -2861.3 ps
+   ECO clock slew: 16 repeaters on 744 clock nets, 0 of them at the largest size
+   ECO after setup repair slow: setup -29.3 ps, hold -1.9 ps, setup TNS -50.9 ps
+   ECO skew: 3 stages ahead of 2 flops on clknet_leaf_8_u_fft_engine.u_datapath_gate.region_1.u_macro_clock (39.3 ps asked)
+   ECO after repair slow: setup 6.4 ps, hold 11.4 ps, setup TNS 0.0 ps
+   ECO before fast: setup 332.1 ps, hold -21.1 ps, setup TNS 0.0 ps
+   ECO after hold pass 3 fast: setup 332.1 ps, hold 10.0 ps, setup TNS 0.0 ps
+   ECO hold: 485 delay cells at endpoint pins
+   ECO route: 1746 nets handed over
+   [INFO DRT-0199]   Number of violations = 0.
+   timing_report slow: setup WNS -15.5 ps, TNS -15.5 ps; hold WNS 8.1 ps
+   timing_report fast: setup WNS 330.2 ps, TNS 0.0 ps; hold WNS -17.1 ps
+
+The SS session starts from signoff's own figure (-210.9 ps). The hold session's whole-block global route on the routed
+database routed only the 1,822 nets without wires (43 s, no overflow). The detailed route took 18 passes and 93
+minutes on 12 threads (12,026 violations after the first, 0 after the last, 34.3 GB), 1,181,308 um; no DRT-1231 stop.
+Extracted after routing, the capture read mux misses setup at SS again (``u_capture_memory.read_top[23]`` from
+``slice_pair_top[0]``, -15.5 ps against +2.1 ps in the routing session's estimate), and scan inputs miss hold at FF
+(``u_fft_engine.carrier[0]/SI`` -17.1 ps, ``u_reference_memory.g_macro[4]`` wd_in[72] -16.2 ps) against +10.0 ps in
+the hold session's estimate. Both sessions estimate the nets they change from placement. Setup lost 17.6 ps and hold at
+FF 27 ps between those estimates and the extraction, more than the 10 ps hold margin that the hold session repairs to.
+A second ECO round would cost another detailed route of about 90 minutes and was not run.
+
+Sign-off after the ECO
+----------------------
+
+``make signoff NUM_CORES=12`` at commit cec9377 found every stage up to date and ran signoff with ``--record`` (72
+minutes) and the own checks (14 minutes):
+
+.. code-block:: text
+
+   OPEN  electrical   9 of 13 items passed, 1473 s
+         fail slew/func/SS: 11 pins over; worst u_clock_reset.u_clk_q_gate.u_macro/SE 0.3442 ns (at most 0.32), _122393_/A1 0.3259 ns (at most 0.32)
+         fail slew/func/TT: 1 pins over; worst u_clock_reset.u_clk_q_gate.u_macro/SE 0.3239 ns (at most 0.32)
+   FAIL  slack        45 of 49 items passed, 1488 s
+         fail pending/hold/*/TT: nothing fails under the pending row uplink_converter:slack:hold/*/TT: remove the row
+         fail setup/func/SS: -0.015454 ns (at least 0), u_capture_memory.slice_pair_top[0]$_DFFE_PP_/QN to u_capture_memory.read_top[23]$_DFFE_PP_/D; 1 of 33218 endpoints miss, by 0.01545 ns in all
+         fail hold/func/FF: -0.017137 ns (at least 0), u_fft_engine.info[61]$_DFF_P_/QN to u_fft_engine.carrier[0]$_SDFFE_PN0P_/SI; 195 of 33215 endpoints miss, by 1.078 ns in all
+   OPEN  clocks       32 of 34 items passed, 2865 s
+         fail slew/func/TT: 76.52 ps (at most 60), u_egress_fifo.out_data[1]$_SDFFCE_PP0P_/CLK; 56 of 14620 pins over
+   FAIL  record       0 of 1 items passed, 0 s
+         fail pending/*: nothing fails under the pending row uplink_converter:record:*: remove the row
+   figures: ... cell_area_um2=16022 wire_length_um=1.1813e+06 power_mw=145.23 setup_slack_ns=-0.015454 hold_slack_ns=-0.017137 ...
+   SIGNOFF FAIL uplink_converter (not signed off): 25 passed; failed: slack, record; open: clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   FAIL clock_tree func slow insertion core_clk: 470.5 ps (cap 350 ps)
+   FAIL clock_tree func slow skew core_clk: 91.1 ps (limit 80 ps)
+   FAIL clock_tree func slow crossing clk_q to core_clk: 88.2 ps over 455 + 169 sinks (limit 80 ps)
+   FAIL clock_tree func slow slew core_clk: 126.4 ps at clock_distribution_2_0/A (BUFx16f_ASAP7_75t_SL), 18 of 4813 pins over (limit 80.0 ps from set_max_transition -clock_path)
+   own checks: 4 of 9 failed
+
+The shift mode repeats the functional figures. Slack and record fail partly on two pending rows that the run left with
+nothing under them (hold at TT, and the record itself, since ``--record`` wrote runs/signoff.csv); both rows are removed
+after the run. The remaining misses stand in signoff/pending.
+
+The clock-tree check's core_clk slew points at the ECO. All nine distribution buffers' inputs read 125.3 to 126.4 ps at
+SS, and signoff's hold paths show them behind ``clock_repeater_1528540`` (BUFx12f, fanout 9), the repeater that the
+ECO's SS session put "toward 9 loads of clock_trunk_1_clock" from a placement estimate. The clocks behind the trunk
+arrive 45 to 48 ps later than the ECO's own estimate (core_clk 470.5 against 425.3 ps, clk_h 446.5 against 401.2, clk_q
+444.0 against 395.6), and cpri_clk, which has no trunk, 4 ps earlier. The repeater was not taken out or resized; a new
+ECO round would cost another detailed route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Without the ECO
+     - After the ECO
+   * - Setup, func SS
+     - -210.9 ps, 57 endpoints
+     - -15.5 ps, 1 endpoint
+   * - Hold, FF
+     - -21.8 ps, 160 endpoints
+     - -17.1 ps, 195 endpoints
+   * - Hold, TT
+     - -1 ps, 1 endpoint
+     - met
+   * - Data slew over 320 ps, SS
+     - 222 pins
+     - 11 pins
+   * - Clock pins over 60 ps at TT
+     - 88
+     - 56
+   * - Power, TT
+     - 145.1 mW
+     - 145.2 mW
+
+``make views check-views check-views-faults`` on the final database (39 minutes, beside signoff): check-views passes at
+SS, TT and FF (412 slacks each, largest 6.0 ps in setup at SS and 4.0 ps in hold at FF), and the planted-fault copy
+fails on its three faults. ``make integration-figures`` gives the figures in the integration notes.
+
+Not run: ``signoff run --release``, and a second ECO round.

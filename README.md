@@ -10,19 +10,15 @@ ASAP7 at a 1.0 GHz core clock with on-block 500 MHz and 250 MHz divided clocks, 
 **Release 1.1 is in progress and not signed off.** Its RTL (commit 5cf4d5f) sends O-RAN's 18-byte U-plane header
 with startSymbolId 0 to 13, keeps a loss of CPRI alignment in order with the instants already received, gives symbol
 tag entries only to captured windows and frees them when the symbol has left, and breaks reference pairing after any
-number of configuration changes or restarts (runs/bench-3_header_and_in_flight.rst; bench, coverage and mutants pass).
-The shift SDC times every flop behind the clock gates at its real clock arrival (runs/shift-1_clock_gates_in_shift.rst).
-Run flow-8 lays this RTL out from an empty build folder with the regional clock structure of run flow-7, and repairs
-hold at FF on the global routes before detailed routing (runs/flow-8_mended_rtl.rst). It routed with 0 violations. Its
-ECO did not run: the final stage and `signoff run signoff/uplink_converter.toml -j 12` ran on the routed database
-without it (5_3_fillcell.odb copied to 5_route.odb, as the stock flow does), so this is not a `make signoff` run and
-nothing of release 1.1 is recorded with `--record` or `--release`. It gave SIGNOFF FAIL with 25 checks passed (DRC,
-LVS, routing, grid and IR drop, power 145.1 mW, gatesim, mutants, equiv, rtl and crossings among them), failed slack,
-clocks and record (its figures are not recorded), and open electrical. On that database signoff fails on slack (setup at SS
--210.9 ps at the capture read mux, 57 endpoints; hold at FF -21.8 ps at working-memory write addresses, 160 endpoints;
-hold at TT -1 ps at one) and electrical (222 data pins over 320 ps of slew at SS), which the ECO's SS and FF sessions are
-there to repair. The core_clk latency misses its cap at the tree stage (368.3 ps at SS against 350 ps). Release 1.0
-below is the last release that went through `make signoff`.
+number of configuration changes or restarts (runs/bench-3_header_and_in_flight.rst). The shift SDC times every flop
+behind the clock gates at its real clock arrival (runs/shift-1_clock_gates_in_shift.rst). Run flow-8 lays this RTL out
+from an empty build folder, with its ECO on the routed database, and `make signoff NUM_CORES=12` at commit cec9377
+runs every check on it in both modes at SS, TT and FF (runs/flow-8_mended_rtl.rst). That run gave SIGNOFF FAIL with 25 checks
+passed. Slack failed on its misses, setup at SS (-15.5 ps at one capture read-mux endpoint) and hold at FF (-17.1 ps on
+195 endpoints), and also because the pending file still held a row for hold at TT, under which nothing failed. Record
+failed only because the pending file still held its row (the run recorded its figures in runs/signoff.csv). Both rows
+are removed. Electrical (11 data pins over 320 ps of slew at SS, 1 at TT) and clocks (56 clock pins over 60 ps at TT)
+failed only on their pending rows. `signoff run --release` was not run. Release 1.0 below is the last release.
 
 **Release 1.0 (commit dbaa2e9) is not signed off.** Its `make signoff` gave SIGNOFF OPEN: 26 checks pass, and slack
 (setup at SS -19.1 ps, hold at FF -2.4 ps) and electrical (13 data pins over 320 ps of slew at SS, 15 at FF) fail only on
@@ -31,7 +27,7 @@ insertion caps, the skew within each domain and two crossings. The release recor
 
 ![Routed block](doc/layout_routed.png)
 
-The picture is run flow-8's final database, routed without the ECO (doc/layout_routed.png, the routing picture of the
+The picture is run flow-8's final database after its ECO (doc/layout_routed.png, the routing picture of the
 flow's final report, reduced by `scripts/routed_picture.sh`): the SRAM macros in pale green, M2 to M7 wiring over them,
 the CPRI pins on the west edge, the packet pins on the east edge, core_clk alone in the middle of the south edge and the
 other clock, reset and scan pins at its east end. doc/layout.png is the placed block of run flow-3 (`scripts/layout_picture.sh`
@@ -50,49 +46,56 @@ macros, not wires).
 
 ### Release 1.1, work in progress
 
-| Item | Target | Measured | Run |
+Run flow-8 (runs/flow-8_mended_rtl.rst) was built from an empty build folder with `python3 scripts/stages.py --cores 12`:
+synthesis through the route stage at the commits that its record names, then the ECO and the final stage at commit
+9b9b887, whose stage inputs are those of cec9377. `make signoff NUM_CORES=12` at cec9377 then found every stage up to
+date and ran the checks, 72 minutes for signoff and 14 for the own checks.
+
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Header, alignment loss, tag entries, pairing wraps | tests fail before the mends and pass after | each of the twelfth run's tests fails on commit 831281c; on 5cf4d5f bench 17 of 17, coverage and mutants pass (the two survivors of bench-2), 48 s of simulation | bench-3 |
-| Logic checks on the mended netlist | pass | rtl 7 of 7 (1,780 s), equiv 6 of 6, structure 6 of 6, crossings 8 of 8 | `signoff run --only rtl,equiv,structure,crossings -D stage=5_1_grt` on run flow-8 |
+| Mended header, alignment loss, tag entries, pairing wraps | each test fails before its mend and passes after | each of the twelfth run's tests fails on commit 831281c and passes on 5cf4d5f | bench-3 |
+| Eight transforms per symbol | at most 42,000 core cycles | 41,763 (FIGURE transform_cycles) | flow-8 signoff bench |
+| Latency, last CPRI sample to last U-plane beat | at most 60 us | 44.44 us (FIGURE latency_ns) | flow-8 signoff bench |
+| Bench, coverage, mutants, gate-level bench | pass | 17 of 17, 48 s of simulation; lines 98.8%, branches 98.4%; mutants 30 of 30 caught and control mutants 18 of 20 (two survivors, below); gatesim 24 of 24 on the synthesized and the final netlist | flow-8 signoff |
+| Divider phase, four-state, scan shift, floorplan | pass | 26 releases from every counter phase and shift; no unknown control output; 16 chains, longest 1,019, flushed in 3,073 cycles; floorplan check passes | flow-8 own checks |
 | Shift-mode clocks in OpenSTA | every flop timed at its real arrival | 0 of 20 gates without a clock edge and 0 unconstrained endpoints (5,198 with the old SDC) | shift-1 |
-| Latest register arrival, tree stage | caps 350 (core_clk) and 420 ps at SS | core_clk 368.3 ps (**over**), clk_h 379.6, clk_q 367.9 ps; skew 34.7 to 50.3 ps at SS; crossings 6.4 to 42.5 ps; 10 core_clk, 27 cpri_clk and 5 pkt_clk tree pins over 80 ps of slew | flow-8 tree stage, own clock-tree check without SPEF |
-| Global route and hold at FF before detailed routing | no overflow, hold repaired at both corners | slow corner: setup -242.6 to -66.9 ps, hold -52.4 to +10.1 ps; fast corner: hold -42.6 to -0.0 ps with 2,951 delay cells in the estimate; no overflow after the whole-block route, 1,395,365 um | flow-8 route stage |
-| CI on the mended RTL | pass | 7 of 7 in 4,080 s on a clean clone with an empty HOME and `CI_CORES=3`, beside run flow-8 (ci-7, commit 7e4e83b) | ci-7 |
-| Capture read select | one register for each half of the read mux, kept through synthesis | both copies, each feeding only its half (`make check-synth`, which fails on a merged copy) | flow-6 synthesis |
-| Rotation sums | close without a clock delay | carry-save reduction and a carry-propagate add split into two 13-bit halves; placed WNS at SS +0.2 ps after the placement repair | flow-6 placement |
-| Bench with the changed RTL | pass, figures unchanged | 16 of 16; 41,763 cycles, 44,444 ns; coverage 98.7% / 98.2%; mutants 29 of 30 and 18 of 20 | signoff bench, coverage, mutants on the changed RTL; ci-3 |
-| Synthesized netlist against the changed RTL | pass | signoff rtl 7 of 7 in 992 s (one of 48,123 compare points rests on 20,000 random cycles, `u_drift_estimator.sequence_phase_next[0]`, as before) | `signoff run --only rtl -D stage=1_synth` on run flow-6's netlist |
-| Asynchronous clock pins | cpri_clk below the west strip, pkt_clk at the east end of the south edge | x 16.5 and 329.5 um; own floorplan check passes and catches both moved back | flow-6 floorplan, own-check faults |
-| `scan_en` at placement | buffered before the placement repair | 1,474 buffers, at most 13 loads each | flow-6 placement |
-| Regional taps | within 10 ps | 3.5 ps apart (178.4 to 181.9 ps) at the tree stage | flow-7 tree stage |
-| Latest register arrival | at most 330 ps at SS with the derate before detailed routing, caps 350 (core_clk) and 420 ps | tree stage (placement estimate): core_clk 377.1 ps (**over** the cap), clk_h 384.9, clk_q 383.7 ps; extracted routed database, as the ECO reads it: core_clk 414.7 ps (**over**), clk_h 409.3, clk_q 415.9 ps | flow-7 tree stage, own clock-tree check; flow-7 ECO |
-| Skew within a domain and on crossings, tree stage | 80 ps | within a domain 37.8 to 62.1 ps at SS; crossings 9.1 to 53.7 ps; 9 core_clk, 15 cpri_clk and 2 pkt_clk tree pins over the 80 ps clock slew before the ECO's 16 clock repeaters | flow-7 tree stage, own clock-tree check without SPEF |
-| Routed clock tree, before the ECO | caps, 80 ps skew and slew | insertion at SS core_clk 456.9, clk_h 454.7, clk_q 504.2 ps (**over**); skew clk_q 121.3 ps at SS and 106.3 at FF (**over**), the other domains 39.7 to 70.0 ps; crossings 23.2 to 63.2 ps; 27 core_clk, 3 clk_q, 12 cpri_clk and 8 pkt_clk pins over 80 ps of slew at SS | flow-7 route stage, own clock-tree check with its extraction |
-| Hold repair one corner a session | signoff's view of hold | tree database of flow-6: -1.3 ps at FF with the fast corner alone, -86.2 ps with both corners loaded | hold-1 |
-| Global route of the new structure | no overflow, setup and hold repaired | no overflow, 1,390,558 um; slow corner alone: setup -311.1 to -74.6 ps (`u_capture_memory.read_top[28]`), hold -73.7 to +8.3 ps with 346 buffers (flow-6, both corners: 2,100 buffers and no convergence) | flow-7 global route |
-| Detailed route | no violation | 0 violations after the route stage's passes, 1,171,102 um, 98.5 minutes on 12 threads, 33.5 GB | flow-7 route |
-| ECO, hold at FF (fast corner alone) | 10 ps | -54.6 ps on 2,312 endpoints before, -17.3 ps after 3,568 delay cells in three passes; 70 endpoints keep a miss where the SS setup list leaves no room | flow-7 ECO |
-| ECO, setup at SS (slow corner alone) | met with 30 ps | -92.8 ps before, -19.3 ps after the repair (`u_fft_engine.rotate_i_high[23]`, TNS -28.5 ps); the clock delay at its capture flop is refused, since core_clk is over its cap | flow-7 ECO |
-| ECO incremental route | no stop on a single overflow | cause of eco-2's GRT-0116 found (one M3 track over between two capture macros, reserve already in place); the ECO now leaves it to the detailed router | eco-3 |
-| CI | about 20 minutes | 7 of 7 in 1,968 s (ci-3, commit c679d1c, beside two tree trials) and in 1,873 s (ci-4, commit 0960e8e, beside a global route), each on a clean clone with an empty HOME and `CI_CORES=6`; 7 of 7 in 3,698 s with `CI_CORES=3` beside run flow-7's detailed route (ci-5, commit 20b10ff) and in 3,876 s beside its ECO (ci-6, commit 1ab492d) | ci-3 to ci-6 |
+| Cells as placed | ceiling 100,000 | 117,609 logic cells in the final database (**over**); signoff size counts 102,522 without buffers and ties, of 113,393 synthesized | flow-8 own checks; signoff size |
+| Die | 90,000 to 92,000 um2, 1.25:1 | 338.85 x 271.08 um (91,855.5 um2) | flow-8 signoff goals |
+| Setup, routed and extracted | met at SS, TT, FF | func SS -15.5 ps at `u_capture_memory.read_top[23]` from `slice_pair_top[0]`, 1 of 33,218 endpoints (**missed**); the rest met | flow-8 signoff slack |
+| Hold, routed and extracted | met at SS, TT, FF | FF -17.1 ps at `u_fft_engine.carrier[0]/SI`, 195 endpoints, 1,078 ps in all, func and shift (**missed**); SS and TT met | flow-8 signoff slack |
+| Data slew | 320 ps | 11 pins over at SS (worst 344.2 ps at `u_clock_reset.u_clk_q_gate.u_macro/SE`) and 1 at TT (323.9 ps, the same pin) (**missed**); FF met | flow-8 signoff electrical |
+| Clock tree, port skew, clock-pin slew at TT (signoff clocks) | pass | trees and port skew pass; 56 of 14,620 clock pins over 60 ps at TT, worst 76.5 ps (**missed**) | flow-8 signoff clocks |
+| Insertion delay at SS | 350 ps core_clk, 420 ps divided | core_clk 470.5 ps, clk_h 446.5, clk_q 444.0 ps (**missed**) | flow-8 own checks, signoff SPEF |
+| Skew within a domain | 80 ps | at SS core_clk 91.1 ps (**missed**; 80.8 ps at FF), clk_h 71.6, clk_q 71.4, cpri_clk 53.0, pkt_clk 48.4 ps | flow-8 own checks |
+| Skew on crossings | 80 ps | 13.5 to 68.2 ps; clk_q to core_clk 88.2 ps at SS (**missed**; 75.8 ps at FF) | flow-8 own checks |
+| Clock-network slew | 80 ps at every tree pin, SS and FF | core_clk 126.4 ps at SS and 138.4 ps at FF at the inputs of the nine distribution buffers, 18 and 16 pins over (**missed**); the other clocks at most 78.5 ps | flow-8 own checks |
+| SLVT share | at most 32% of instances | 7.5% of 117,609 | flow-8 own checks |
+| Static IR drop | 3% per rail | VDD 2.09%, VSS 2.15% | flow-8 signoff ir |
+| Global and detailed route | no overflow, no violation | none; 0 violations after the ECO's route, 1,181,309 um | flow-8 |
+| DRC, LVS, routing, crossings, equivalence, RTL, SDC, structure | pass | all pass | flow-8 signoff |
+| Power, func workload at TT | | 145.2 mW (estimate: SRAM power from Liberty and the specification's figures); clock network 6.68 mW | flow-8 signoff power; `make integration-figures` |
+| Hand-off views against the flat block | within 25 ps at every port | largest 6.0 ps in setup (SS) and 4.0 ps in hold (FF); `make check-views-faults` reports its three planted faults | flow-8 `make views check-views check-views-faults` |
+| CI | about 20 minutes | 7 of 7 in 4,080 s on a clean clone with an empty HOME and `CI_CORES=3`, beside run flow-8 (commit 7e4e83b) | ci-7 |
 
 Open for release 1.1:
 
-* The ECO of run flow-8 did not run, so the final database carries no ECO repair and no clock repeaters. The ECO's
-  session order (SS repair, hold at FF, detailed route) ran on flow-8's global routes only, where its FF session's
-  incremental global route stopped on GRT-0183; that session now routes the whole block globally and has not run on a
-  routed database. The ECO, the final stage, `make signoff` with `--record` and `--release`, the views with
-  `make check-views` and the SS and FF integration figures of release 1.1 are the next steps.
-* On the routed database without the ECO, signoff fails on setup at SS (-210.9 ps at the capture read mux, 57
-  endpoints), hold at FF (-21.8 ps at working-memory write addresses, 160 endpoints) and TT (-1 ps, one endpoint), data
-  slew (222 pins over 320 ps at SS) and clock slew at TT (88 pins over 60 ps).
-* The latest core_clk register arrival is over the 350 ps cap: 368.3 ps at SS at flow-8's tree stage, 377.1 ps at
-  flow-7's and 414.7 ps in flow-7's extracted routed database after its clock repeaters. Four attempts at the tree stage
-  are recorded (trials 8 to 11 of cts-2); the release goes on with this miss.
-* Setup at SS missed by 19.3 ps after flow-7's ECO repair at `u_fft_engine.rotate_i_high[23]`, the carry of the 26-bit
-  three-operand sum `ic_high + qs_high + rounding`; moving the rounding term into the stage before was not tried.
-* CI takes 25 to 68 minutes depending on the cores it gets (4,080 s with `CI_CORES=3` beside a flow run), over the 20
-  aimed at.
+* Setup at SS misses by 15.5 ps at one capture read-mux endpoint, which the ECO's routing session estimated at +2.1 ps.
+  Hold at FF misses on 195 endpoints by up to 17.1 ps, where the ECO's hold session at FF estimated +10.0 ps after 485
+  delay cells. Both sessions estimate the nets they change from placement. A second ECO round, with another detailed
+  route of about 90 minutes, was not run. The read mux also missed after release 1.0's ECO and in trial eco-2.
+* Data slew misses at 11 pins at SS, the worst at the clk_q gate's SE pin, and 56 clock pins are
+  over signoff's 60 ps at TT. Neither was traced.
+* The clock trees miss the insertion caps (core_clk 470.5 ps at SS against 350, clk_h 446.5 and clk_q 444.0 against
+  420), core_clk's skew (91.1 ps) and the clk_q to core_clk crossing (88.2 ps). The ECO put a BUFx12f repeater between
+  the trunk and the nine distribution buffers, which it estimated from placement. Routed, their inputs see 126.4 ps of
+  slew at SS, and the clocks behind the trunk arrive 45 to 48 ps later than in the ECO's estimate (cpri_clk, which has
+  no trunk, 4 ps earlier). At the tree stage core_clk's latest arrival was already 368.3 ps; four attempts at the tree
+  stage are recorded (trials 8 to 11 of cts-2).
+* CI takes 25 to 68 minutes depending on the cores it gets, over the 20 minutes aimed at.
+* Two weaknesses are listed in record bench-3 and have no test: the 8-bit reference sequence number can still pair
+  across exactly 256 reference positions without a store, and a tag entry freed between a symbol start and its window's
+  first sample does not save that window (reasoned).
+* `signoff run --release` was not run on release 1.1.
 * The cell count, the scan chain split and the surviving mutants of release 1.0 (below) stay as they are.
 
 ### Release 1.0
