@@ -205,8 +205,12 @@ The clock-tree check's core_clk slew points at the ECO. All nine distribution bu
 SS, and signoff's hold paths show them behind ``clock_repeater_1528540`` (BUFx12f, fanout 9), the repeater that the
 ECO's SS session put "toward 9 loads of clock_trunk_1_clock" from a placement estimate. The clocks behind the trunk
 arrive 45 to 48 ps later than the ECO's own estimate (core_clk 470.5 against 425.3 ps, clk_h 446.5 against 401.2, clk_q
-444.0 against 395.6), and cpri_clk, which has no trunk, 4 ps earlier. The repeater was not taken out or resized; a new
-ECO round would cost another detailed route.
+444.0 against 395.6), and cpri_clk, which has no trunk, 4 ps earlier. The repeater stands at (195.6, 94.5) um, halfway
+between ``clock_trunk_1`` at (163.3, 89.6) and the nine buffers, which sit together at the central tap (226.6 to 227.8,
+97.5 to 99.1). In signoff's SS SPEF its output net has 9.3 fF of wire and 2,438 ohm of resistance in all, and the trunk
+net before it 5.2 fF and 1,251 ohm, so both halves are routed resistive and the ECO's placement estimate did not see
+it (a probe script on 6_final.odb and the SPEF, not committed). The repeater was not taken out or resized, and the
+trunk's layers were not constrained; a new ECO round would cost another detailed route.
 
 .. list-table::
    :header-rows: 1

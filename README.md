@@ -87,9 +87,9 @@ Open for release 1.1:
   over signoff's 60 ps at TT. Neither was traced.
 * The clock trees miss the insertion caps (core_clk 470.5 ps at SS against 350, clk_h 446.5 and clk_q 444.0 against
   420), core_clk's skew (91.1 ps) and the clk_q to core_clk crossing (88.2 ps). The ECO put a BUFx12f repeater between
-  the trunk and the nine distribution buffers, which it estimated from placement. Routed, their inputs see 126.4 ps of
-  slew at SS, and the clocks behind the trunk arrive 45 to 48 ps later than in the ECO's estimate (cpri_clk, which has
-  no trunk, 4 ps earlier). At the tree stage core_clk's latest arrival was already 368.3 ps; four attempts at the tree
+  the trunk and the nine distribution buffers, which it estimated from placement. Routed, the two halves of that run
+  read 1,251 and 2,438 ohm in signoff's SPEF, the nine inputs see 126.4 ps of slew at SS, and the clocks behind the
+  trunk arrive 45 to 48 ps later than in the ECO's estimate (cpri_clk, which has no trunk, 4 ps earlier). At the tree stage core_clk's latest arrival was already 368.3 ps; four attempts at the tree
   stage are recorded (trials 8 to 11 of cts-2).
 * CI takes 25 to 68 minutes depending on the cores it gets, over the 20 minutes aimed at.
 * Two weaknesses are listed in record bench-3 and have no test: the 8-bit reference sequence number can still pair
