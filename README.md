@@ -75,7 +75,7 @@ date and ran the checks, 72 minutes for signoff and 14 for the own checks.
 | DRC, LVS, routing, crossings, equivalence, RTL, SDC, structure | pass | all pass | flow-8 signoff |
 | Power, func workload at TT | | 145.2 mW (estimate: SRAM power from Liberty and the specification's figures); clock network 6.68 mW | flow-8 signoff power; `make integration-figures` |
 | Hand-off views against the flat block | within 25 ps at every port | largest 6.0 ps in setup (SS) and 4.0 ps in hold (FF); `make check-views-faults` reports its three planted faults | flow-8 `make views check-views check-views-faults` |
-| CI | about 20 minutes | 7 of 7 in 4,080 s on a clean clone with an empty HOME and `CI_CORES=3`, beside run flow-8 (commit 7e4e83b) | ci-7 |
+| CI | about 20 minutes | 7 of 7 in 2,656 s on a clean clone of commit 919464c with an empty HOME and `CI_CORES=6`, beside the own checks of run flow-8 (**over**) | ci-8 |
 
 Open for release 1.1:
 
@@ -91,7 +91,8 @@ Open for release 1.1:
   read 1,251 and 2,438 ohm in signoff's SPEF, the nine inputs see 126.4 ps of slew at SS, and the clocks behind the
   trunk arrive 45 to 48 ps later than in the ECO's estimate (cpri_clk, which has no trunk, 4 ps earlier). At the tree stage core_clk's latest arrival was already 368.3 ps; four attempts at the tree
   stage are recorded (trials 8 to 11 of cts-2).
-* CI takes 25 to 68 minutes depending on the cores it gets, over the 20 minutes aimed at.
+* CI takes 44 minutes with six cores (ci-8), over the 20 minutes aimed at. The flow through global placement alone takes
+  29 minutes on four of them.
 * Two weaknesses are listed in record bench-3 and have no test: the 8-bit reference sequence number can still pair
   across exactly 256 reference positions without a store, and a tag entry freed between a symbol start and its window's
   first sample does not save that window (reasoned).
