@@ -163,9 +163,9 @@ The SS session starts from signoff's own figure (-210.9 ps). The hold session's 
 database routed only the 1,822 nets without wires (43 s, no overflow). The detailed route took 18 passes and 93
 minutes on 12 threads (12,026 violations after the first, 0 after the last, 34.3 GB), 1,181,308 um; no DRT-1231 stop.
 Extracted after routing, the capture read mux misses setup at SS again (``u_capture_memory.read_top[23]`` from
-``slice_pair_top[0]``, -15.5 ps against +2.1 ps in the routing session's estimate), and scan inputs miss hold at FF
+``slice_pair_top[0]``, -15.5 ps, where the routing session's estimate had no setup slack below +2.1 ps), and scan inputs miss hold at FF
 (``u_fft_engine.carrier[0]/SI`` -17.1 ps, ``u_reference_memory.g_macro[4]`` wd_in[72] -16.2 ps) against +10.0 ps in
-the hold session's estimate. Both sessions estimate the nets they change from placement. Setup lost 17.6 ps and hold at
+the hold session's estimate. Both sessions estimate the nets they change from placement. Setup lost at least 17.6 ps and hold at
 FF 27 ps between those estimates and the extraction, more than the 10 ps hold margin that the hold session repairs to.
 A second ECO round would cost another detailed route of about 90 minutes and was not run.
 

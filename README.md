@@ -79,10 +79,11 @@ date and ran the checks, 72 minutes for signoff and 14 for the own checks.
 
 Open for release 1.1:
 
-* Setup at SS misses by 15.5 ps at one capture read-mux endpoint, which the ECO's routing session estimated at +2.1 ps.
-  Hold at FF misses on 195 endpoints by up to 17.1 ps, where the ECO's hold session at FF estimated +10.0 ps after 485
-  delay cells. Both sessions estimate the nets they change from placement. A second ECO round, with another detailed
-  route of about 90 minutes, was not run. The read mux also missed after release 1.0's ECO and in trial eco-2.
+* Setup at SS misses by 15.5 ps at one capture read-mux endpoint, where the ECO's routing session estimated no setup
+  slack below +2.1 ps. Hold at FF misses on 195 endpoints by up to 17.1 ps, where the ECO's hold session at FF
+  estimated +10.0 ps after 485 delay cells. Both sessions estimate the nets they change from placement. A second ECO
+  round, with another detailed route of about 90 minutes, was not run. The read mux also missed after release 1.0's ECO
+  and in trial eco-2.
 * Data slew misses at 11 pins at SS, the worst at the clk_q gate's SE pin, and 56 clock pins are
   over signoff's 60 ps at TT. Neither was traced.
 * The clock trees miss the insertion caps (core_clk 470.5 ps at SS against 350, clk_h 446.5 and clk_q 444.0 against
