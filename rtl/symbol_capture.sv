@@ -217,16 +217,23 @@ module symbol_capture
   assign reference_flag     = reference_mask[reference_position];
 
   // STORE-ONLY FLAG
-  // A restart or a new epoch sets the flag and each reference tag clears it, so any number of changes
-  // breaks the next pair. The epoch is compared with its value one cycle earlier, which sees each
-  // increment in the cycle that the new configuration first reaches the tag.
+  // A restart, a new epoch or a dropped window at a reference position sets the flag and each reference
+  // tag clears it, so any number of changes or dropped reference symbols breaks the next pair; the 8-bit
+  // reference sequence number alone would pair again across 256 drops. The epoch is compared with its
+  // value one cycle earlier, which sees each increment in the cycle that the new configuration first
+  // reaches the tag. A window is tagged before its first sample is offered, so its own drop sets the
+  // flag after its tag has cleared it.
   logic [3:0] epoch_seen;
   logic       epoch_changed;
   logic       reference_tagged;
+  logic       window_dropped;
+  logic       reference_dropped;
   logic       store_only;
 
-  assign epoch_changed    = live_config.epoch != epoch_seen;
-  assign reference_tagged = state == SLIP_APPLY && reference_flag;
+  assign epoch_changed     = live_config.epoch != epoch_seen;
+  assign reference_tagged  = state == SLIP_APPLY && reference_flag;
+  assign window_dropped    = state == EVALUATE && !start_now && !capture_now && in_window && window_sample == 10'd0;
+  assign reference_dropped = window_dropped && reference_flag;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -234,7 +241,7 @@ module symbol_capture
       store_only <= 1'b1;
     end else begin
       epoch_seen <= live_config.epoch;
-      store_only <= restart_now || ((store_only || epoch_changed) && !reference_tagged);
+      store_only <= restart_now || reference_dropped || ((store_only || epoch_changed) && !reference_tagged);
     end
   end
 
@@ -382,7 +389,7 @@ module symbol_capture
             rotate_carrier <= 3'd0;
             state          <= ROTATE;
           end else begin
-            if (in_window && window_sample == 10'd0) begin
+            if (window_dropped) begin
               dropped_symbols <= dropped_symbols + 32'd1;
             end
             state <= IDLE;
