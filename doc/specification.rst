@@ -155,7 +155,8 @@ Symbol tag
    the position, the reference flag (the reference mask bit of the position), the sequence slope of the position, the
    reference sequence number (8 bits, the count of reference positions before this symbol, captured or not), the PRB
    range, the stream ID base, the estimator threshold and the store-only flag (see Pairing). The sequence number is not
-   reset by a restart. No unit reads the live configuration for a symbol's processing.
+   reset by a restart, and it comes round after 256 reference positions, so it cannot show on its own that no reference
+   symbol was lost between two. No unit reads the live configuration for a symbol's processing.
 
    An entry is in use from the first sample of a captured window until the packetizer takes the last PRB of carrier 7,
    because the packetizer's header is the last read of a tag. ``symbol_capture`` keeps one in-use bit per entry, and the
@@ -186,8 +187,8 @@ Ownership
    stage 0 of the eighth transform has read the half. The free-half test is made at the window's first sample. A window
    abandoned by a restart leaves its half free and is not counted as dropped. A window that starts while no half is free
    is dropped whole: none of its samples are stored, no transforms or packets are made for it, and the dropped-symbol
-   counter increments. Its tag entry is not marked in use, and its reference position still increments the reference
-   sequence number. A window whose symbol start found no free tag entry is dropped in the same way.
+   counter increments. Its tag entry is not marked in use. At a reference position it still increments the reference
+   sequence number, and it sets the store-only flag (see Pairing). A window whose symbol start found no free tag entry is dropped in the same way.
 
 Transform
 ---------
@@ -273,11 +274,13 @@ Pairing
    stored. After reset, a restart of the CPRI alignment, a dropped reference symbol or a configuration change of epoch, the
    next reference symbol only stores. Each position has its own sequence slope, so alternating sequences pair normally.
 
-   ``symbol_capture`` keeps the store-only flag on clk_q. Reset, every restart and every new configuration epoch set it,
-   and the tag of each reference symbol takes it and clears it. A tag takes the flag together with the configuration that
-   it copies: a change applied before the tag is written marks that tag, and a change applied later marks the next
-   reference tag. So any number of changes or restarts between two reference symbols marks the second, and a symbol
-   captured before a restart never pairs with one captured after it, whatever order they reach the estimator in. A
+   ``symbol_capture`` keeps the store-only flag on clk_q. Reset, every restart, every new configuration epoch and every
+   dropped window at a reference position set it, and the tag of each reference symbol takes it and clears it. A tag
+   takes the flag together with the configuration that it copies: a change applied before the tag is written marks that
+   tag, and a change applied later marks the next reference tag. A window is tagged at its symbol start, before its
+   first sample is offered, so its own drop (the event that DROPPED_SYMBOLS counts) marks the next reference tag. So any
+   number of changes, restarts or dropped reference symbols between two captured reference symbols marks the second, and
+   a symbol captured before a restart never pairs with one captured after it, whatever order they reach the estimator in. A
    restart also invalidates the store and drops the estimator's symbol in progress.
 
 Pacing
