@@ -222,10 +222,11 @@ module symbol_capture
   // reference sequence number alone would pair again across 256 drops. The epoch is compared with its
   // value one cycle earlier, which sees each increment in the cycle that the new configuration first
   // reaches the tag. A window is tagged before its first sample is offered, so its own drop sets the
-  // flag after its tag has cleared it.
+  // flag after its tag has cleared it, and the drop takes the reference flag that the tag took.
   logic [3:0] epoch_seen;
   logic       epoch_changed;
   logic       reference_tagged;
+  logic       window_reference;
   logic       window_dropped;
   logic       reference_dropped;
   logic       store_only;
@@ -233,14 +234,18 @@ module symbol_capture
   assign epoch_changed     = live_config.epoch != epoch_seen;
   assign reference_tagged  = state == SLIP_APPLY && reference_flag;
   assign window_dropped    = state == EVALUATE && !start_now && !capture_now && in_window && window_sample == 10'd0;
-  assign reference_dropped = window_dropped && reference_flag;
+  assign reference_dropped = window_dropped && window_reference;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      epoch_seen <= 4'd0;
-      store_only <= 1'b1;
+      epoch_seen       <= 4'd0;
+      window_reference <= 1'b0;
+      store_only       <= 1'b1;
     end else begin
       epoch_seen <= live_config.epoch;
+      if (state == SLIP_APPLY) begin
+        window_reference <= reference_flag;
+      end
       store_only <= restart_now || reference_dropped || ((store_only || epoch_changed) && !reference_tagged);
     end
   end
