@@ -246,6 +246,7 @@ foreach domain $domain_order {
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set report {}
+set stitched [dict create]
 set lockups_total 0
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   lassign [lindex $chains $chain] domain units
@@ -313,10 +314,14 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     if {$previous ne ""} {
       incr wire [expr {abs([dict get $flop x] - [dict get $flops $previous x]) + abs([dict get $flop y] - [dict get $flops $previous y])}]
     }
-    set si [$inst findITerm SI]
-    if {[$si getNet] ne "NULL" && [$si getNet] ne [[$inst findITerm D] getNet]} {
+    # SI may no longer share D's net: timing-driven global placement keeps
+    # some of its buffers, which can move D behind one (run flow-9). So a
+    # flop counts as stitched once this loop has linked it.
+    if {[dict exists $stitched $name]} {
       utl::error FLW 2109 "$name is already stitched"
     }
+    dict set stitched $name 1
+    set si [$inst findITerm SI]
     $si disconnect
     $si connect $source
     set source [output_net $block $inst QN]
