@@ -13,7 +13,7 @@ import time
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 STAGES = [
-    ("synth", ["design.json", "constraints/func.sdc", "scripts/check_synth_copies.py"], ["SYNTHESIS", "MACROS", "CORNERS"],
+    ("synth", ["constraints/func.sdc", "scripts/check_synth_copies.py"], ["SYNTHESIS", "MACROS", "CORNERS"],
      "1_synth.odb"),
     ("floorplan", ["flow/outline.tcl", "flow/macros.tcl", "flow/pins.tcl", "flow/tapcell.tcl", "flow/pdn.tcl",
                    "flow/scan_swap.tcl"],
@@ -70,13 +70,15 @@ def makefile_parts(name):
 # A stage's key covers the key of the stage before, its input files, its
 # section of flow/config.mk and its recipe in the Makefile (with the Makefile's
 # settings for synthesis). File dates play no part, so a fresh checkout of the
-# same files reuses a kept build folder.
+# same files reuses a kept build folder. Synthesis reads only the RTL list of
+# design.json, so a change to the bench's entries there keeps the layout.
 def stage_key(previous, stage, sections):
     name, patterns, section_names, _ = stage
     digest = hashlib.sha256(previous.encode())
     header, recipe = makefile_parts(name)
     if name == "synth":
         digest.update(header.encode())
+        digest.update(json.dumps(json.load(open(os.path.join(ROOT, "design.json")))["files"]).encode())
     digest.update(recipe.encode())
     files = input_files(patterns) + (synth_sources() if name == "synth" else [])
     for path in files:
