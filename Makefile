@@ -66,15 +66,35 @@ route-hold:
 
 # The ECO reads the routed database (5_3_fillcell.odb) and writes 5_route.odb,
 # which the final stage reads. Each session loads one corner (see route). The
-# slow corner repairs clock slew, slew, setup and hold at SS on the extracted
-# parasitics and lists the SS setup slack; the fast corner then repairs hold at
-# FF from that list and routes the whole block globally, as the route stage
-# does; the last session routes the nets of both in detail.
+# clock trial makes the clock repeaters alone, routes and extracts them, and
+# keeps only the changes that lower the slew they repair and leave every
+# insertion, skew and crossing figure that rests on a sink behind them, in
+# both modes at both corners, no worse (scripts/eco_clock_judge.py, figures of
+# scripts/clock_tree_report.tcl). The slow corner then makes the kept clock
+# changes, repairs slew, setup and hold at SS on the extracted parasitics and
+# lists the SS setup slack; the fast corner repairs hold at FF from that list
+# and routes the whole block globally, as the route stage does; the next
+# session routes the nets of both in detail. The clock figures of the result
+# are judged against those of the routed database in the same way: the clock
+# changes behind a worse figure are taken back and their nets routed again,
+# and a figure still worse behind a clock change fails the stage and removes
+# its database.
 eco: $(RESULTS)/5_3_fillcell.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 	  ECO_EXTRACT_ODB=5_3_fillcell.odb ECO_EXTRACT_SPEF=5_4_eco_before.spef
+	flow/eco_clock_figures.sh $(BUILD) 5_3_fillcell.odb 5_4_eco_before.spef 5_4_eco_clock_before
+	$(ORFS) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/eco_clock_trial.tcl RUN_LOG_NAME_STEM=5_4_eco_clock_trial \
+	  ECO_INPUT_ODB=5_3_fillcell.odb ECO_INPUT_SDC=5_1_grt.sdc ECO_INPUT_SPEF=5_4_eco_before.spef \
+	  ECO_CLOCK_CHANGES=5_4_eco_clock_trial.txt ECO_ROUTE_STEM=5_4_eco_clock_trial ECO_OUTPUT_ODB=5_4_eco_clock_trial.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_trial \
+	  ECO_EXTRACT_ODB=5_4_eco_clock_trial.odb ECO_EXTRACT_SPEF=5_4_eco_clock_trial.spef
+	flow/eco_clock_figures.sh $(BUILD) 5_4_eco_clock_trial.odb 5_4_eco_clock_trial.spef 5_4_eco_clock_trial
+	python3 scripts/eco_clock_judge.py --tolerance 0 --changes $(RESULTS)/5_4_eco_clock_trial.txt \
+	  --before $(RESULTS)/5_4_eco_clock_before --after $(RESULTS)/5_4_eco_clock_trial \
+	  --report $(REPORTS)/5_4_eco_clock_trial.rpt --keep $(RESULTS)/5_4_eco_clock_kept.txt
 	$(ORFS) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_INPUT_ODB=5_3_fillcell.odb ECO_INPUT_SDC=5_1_grt.sdc ECO_INPUT_SPEF=5_4_eco_before.spef \
+	  ECO_CLOCK_TRIAL_CHANGES=5_4_eco_clock_trial.txt ECO_CLOCK_KEEP=5_4_eco_clock_kept.txt ECO_CLOCK_CHANGES=5_4_eco_clock.txt \
 	  ECO_SETUP_FILE=5_4_eco_setup_ss.txt ECO_HANDED_NETS=5_4_eco_nets.txt ECO_OUTPUT_ODB=5_4_eco_ss.odb
 	$(ORFS) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold \
 	  ECO_INPUT_ODB=5_4_eco_ss.odb ECO_INPUT_SDC=5_4_eco_ss.sdc ECO_INPUT_SPEF=5_4_eco_before.spef ECO_FULL_GLOBAL_ROUTE=1 \
@@ -85,6 +105,21 @@ eco: $(RESULTS)/5_3_fillcell.odb
 	  ECO_HANDED_NETS=5_4_eco_hold_nets.txt ECO_OUTPUT_ODB=5_route.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_after \
 	  ECO_EXTRACT_ODB=5_route.odb ECO_EXTRACT_SPEF=5_4_eco_after.spef
+	flow/eco_clock_figures.sh $(BUILD) 5_route.odb 5_4_eco_after.spef 5_4_eco_clock_after
+	python3 scripts/eco_clock_judge.py --tolerance 0 --changes $(RESULTS)/5_4_eco_clock.txt \
+	  --before $(RESULTS)/5_4_eco_clock_before --after $(RESULTS)/5_4_eco_clock_after \
+	  --report $(REPORTS)/5_4_eco_clock.rpt --take-back $(RESULTS)/5_4_eco_clock_back.txt || \
+	{ test $$? -eq 1 && \
+	  $(ORFS) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/eco_clock_undo.tcl RUN_LOG_NAME_STEM=5_4_eco_clock_undo \
+	    ECO_INPUT_ODB=5_route.odb ECO_INPUT_SDC=5_route.sdc ECO_INPUT_SPEF= ECO_CLOCK_TAKE_BACK=5_4_eco_clock_back.txt \
+	    ECO_ROUTE_STEM=5_4_eco_clock_undo ECO_OUTPUT_ODB=5_route.odb && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_undo \
+	    ECO_EXTRACT_ODB=5_route.odb ECO_EXTRACT_SPEF=5_4_eco_after.spef && \
+	  flow/eco_clock_figures.sh $(BUILD) 5_route.odb 5_4_eco_after.spef 5_4_eco_clock_undo && \
+	  python3 scripts/eco_clock_judge.py --tolerance 0 --changes $(RESULTS)/5_4_eco_clock_back.txt.kept \
+	    --before $(RESULTS)/5_4_eco_clock_before --after $(RESULTS)/5_4_eco_clock_undo \
+	    --report $(REPORTS)/5_4_eco_clock_undo.rpt; } || \
+	{ rm -f $(RESULTS)/5_route.odb; exit 1; }
 	for corners in slow fast; do \
 	  CHECK_ODB=5_route.odb CHECK_SDC=5_route.sdc CHECK_SPEF=$(RESULTS)/5_4_eco_after.spef \
 	    $(ORFS) CORNERS=$$corners run RUN_SCRIPT=$(CURDIR)/scripts/timing_report.tcl \

@@ -7,97 +7,7 @@
 # changes.
 source $::env(FLOW_DIR)/eco_open.tcl
 
-# CLOCK SLEW
-# Some tree wires run far on M2 to M4 to the next buffer (clknet_4_10__leaf_cpri_clk reaches a leaf buffer about 250 um
-# from its driver, 257 ps of slew at SS in run flow-5), and repair_design leaves clock nets alone. The loads of a clock
-# net over the SDCs' clock-path limit are grouped by place, and each group gets a chain of the tree's buffer type, one
-# per ECO_CLOCK_REPEAT_SPAN of distance from the driver, spread evenly along the way to it. A repeater whose loads are
-# still over the limit after two such passes takes the largest buffer size.
-set repeater_cell [lindex [get_lib_cells */$::env(ECO_CLOCK_REPEATER)] 0]
-set span [expr {$::env(ECO_CLOCK_REPEAT_SPAN) * [$block getDbUnitsPerMicron]}]
-set dbu [$block getDbUnitsPerMicron]
-set repeater_count 0
-for {set pass 1} {$pass <= 2} {incr pass} {
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set driver ""
-    set over {}
-    foreach pin [get_pins -of_objects [get_nets -quiet [$net getName]]] {
-      if {[get_property $pin direction] eq "output"} {
-        set driver [sta::sta_to_db_pin $pin]
-      } elseif {[get_property $pin direction] eq "input" && [get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW)} {
-        lappend over $pin
-      }
-    }
-    if {$driver eq "" || ![llength $over]} {
-      continue
-    }
-    set box [[$driver getInst] getBBox]
-    set driver_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-    set driver_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-
-    # Loads within half a span of a group's first load join that group, farthest loads first.
-    set placed {}
-    foreach pin $over {
-      set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-      lappend placed [list $pin $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
-    }
-    set groups {}
-    foreach load [lsort -real -decreasing -index 3 $placed] {
-      lassign $load pin x y
-      set joined 0
-      for {set index 0} {$index < [llength $groups]} {incr index} {
-        lassign [lindex $groups $index 0] first_pin first_x first_y
-        if {abs($x - $first_x) + abs($y - $first_y) < $span / 2} {
-          lset groups $index end+1 $load
-          set joined 1
-          break
-        }
-      }
-      if {!$joined} {
-        lappend groups [list $load]
-      }
-    }
-
-    foreach group $groups {
-      set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
-      set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
-      set stages [expr {max(1, int((abs($x - $driver_x) + abs($y - $driver_y)) / $span))}]
-      set loads [lmap load $group {lindex $load 0}]
-      for {set stage $stages} {$stage >= 1} {incr stage -1} {
-        set fraction [expr {double($stage) / ($stages + 1)}]
-        set location [list [expr {($driver_x + ($x - $driver_x) * $fraction) / $dbu}] \
-          [expr {($driver_y + ($y - $driver_y) * $fraction) / $dbu}]]
-        insert_buffer -buffer_cell $repeater_cell -load_pins $loads -location $location \
-          -buffer_name clock_repeater_$repeater_count -net_name clock_repeater_${repeater_count}_net
-        set new_net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
-        $new_net setSigType CLOCK
-        set loads [get_pins -of_objects [get_cells -of_objects \
-          [get_pins -of_objects [get_nets -quiet [$new_net getName]] -filter "direction == output"]] -filter "direction == input"]
-        incr repeater_count
-      }
-      puts [format "ECO clock slew: %d repeaters toward %d loads of %s near (%.1f %.1f) um" $stages [llength $group] \
-        [$net getName] [expr {$x / $dbu}] [expr {$y / $dbu}]]
-    }
-  }
-}
-set clock_nets [llength [lmap net [$block getNets] {expr {[$net getSigType] eq "CLOCK" ? $net : [continue]}}]]
-set upsized 0
-foreach inst [get_cells -quiet clock_repeater_*] {
-  set output [get_pins -of_objects $inst -filter "direction == output"]
-  foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
-    if {[get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW)} {
-      replace_cell $inst [lindex [get_lib_cells */$::env(ECO_CLOCK_REPEATER_LARGE)] 0]
-      incr upsized
-      break
-    }
-  }
-}
-puts "ECO clock slew: $repeater_count repeaters on $clock_nets clock nets, $upsized of them at the largest size"
+source $::env(FLOW_DIR)/eco_clock_repeaters.tcl
 report_eco_slack "after clock repeaters"
 
 # REPAIR
@@ -112,9 +22,11 @@ report_eco_slack "after setup repair"
 # flops when the paths that those flops launch have the slack to give, their
 # own hold at SS keeps the delay and the hold margin (the hold session at FF
 # that follows repairs FF with delay cells in the data path), and the flops'
-# clock arrival with the delay stays within the latest register arrival that
-# their clock already has. The insertion figure that the caps bound is that
-# latest arrival, so neither it nor the domain's skew grows. The delay is a
+# clock arrival with the delay stays ECO_SKEW_MARGIN under the latest register
+# arrival that their clock already has. The insertion figure that the caps
+# bound is that latest arrival, so neither it nor the domain's skew grows; the
+# margin covers the placement estimate of the chain's own nets, and the clock
+# check at the end of the stage judges the routed result. The delay is a
 # chain of the tree's balance buffers in front of the flops' clock pins, one
 # chain for the flops of one leaf net.
 set skew_cell [lindex [get_lib_cells */$::env(ECO_SKEW_CELL)] 0]
@@ -170,7 +82,7 @@ foreach pin [all_registers -edge_triggered -data_pins] {
   if {$clock ne ""} {
     set bound [dict get $latest $clock]
   }
-  if {$launch < $delay + $skew_margin || $hold < $delay + $::env(ECO_HOLD_MARGIN) || $arrival + $delay > $bound} {
+  if {$launch < $delay + $skew_margin || $hold < $delay + $::env(ECO_HOLD_MARGIN) || $arrival + $delay > $bound - $skew_margin} {
     puts [format "ECO skew: %s left to the repair (setup %.1f, launch %.1f, hold %.1f, clock %s at %.1f of %.1f ps)" \
       [get_full_name $inst] $setup $launch $hold $clock $arrival $bound]
     continue
@@ -192,17 +104,22 @@ dict for {net members} $skew_groups {
     set y [expr {$y + [$box yMin]}]
   }
   set location [list [expr {$x / [llength $load_pins] / double($dbu)}] [expr {$y / [llength $load_pins] / double($dbu)}]]
+  set cells {}
+  set flops [lmap pin $load_pins {get_full_name $pin}]
   for {set stage 0} {$stage < $stages} {incr stage} {
     set name clock_skew_${skew_count}_$stage
     insert_buffer -buffer_cell $skew_cell -load_pins $load_pins -location $location \
       -buffer_name $name -net_name ${name}_net
     [[sta::sta_to_db_pin [lindex $load_pins 0]] getNet] setSigType CLOCK
     set driver [get_pins -of_objects [get_nets -of_objects [lindex $load_pins 0]] -filter "direction == output"]
+    lappend cells [get_full_name [get_cells -of_objects $driver]]
     set load_pins [get_pins [get_full_name [get_cells -of_objects $driver]]/A]
   }
   puts [format "ECO skew: %d stages ahead of %d flops on %s (%.1f ps asked)" $stages [llength $members] $net $need]
+  lappend clock_changes [list delay $net [lindex $flops 0] cells {*}$cells loads {*}$flops]
   incr skew_count
 }
+write_clock_changes $clock_changes
 report_eco_slack "after clock delay"
 
 # HOLD

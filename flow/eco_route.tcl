@@ -16,12 +16,14 @@ global_route -end_incremental -allow_congestion -congestion_report_file $::env(R
 # again, at most ECO_ROUTE_RETRIES times. Only then is every signal wire taken
 # out and the whole block routed again along the global routes (98.5 minutes at
 # 12 threads in run flow-7's route stage).
+set route_stem [expr {[env_var_exists_and_non_empty ECO_ROUTE_STEM] ? $::env(ECO_ROUTE_STEM) : "5_4_eco"}]
 if {[dict size $touched]} {
-  set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+  set route_args [list -output_drc $::env(REPORTS_DIR)/${route_stem}_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze_${route_stem}.log \
     -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1]
   set routed 0
   for {set attempt 0} {$attempt <= $::env(ECO_ROUTE_RETRIES)} {incr attempt} {
-    set output $::env(LOG_DIR)/5_4_eco_route_$attempt.log
+    set output $::env(LOG_DIR)/${route_stem}_route_$attempt.log
     if {![catch {tee -file $output [list detailed_route {*}$route_args]} message]} {
       set routed 1
       break

@@ -38,6 +38,7 @@ echo "ci: $cores cores, $function_cores for the function group, $flow_cores for 
 # FUNCTION
 (
   step model python3 model/check_model.py
+  step eco_clock_judge bash scripts/eco_clock_judge_test.sh
   step divider_phase bash scripts/divider_phase.sh
   step four_state bash scripts/four_state.sh
   step signoff_function signoff_run -j "$function_cores" --only lock,design,bench,coverage,mutants
@@ -71,7 +72,7 @@ fi
 # SUMMARY
 passed=0
 failed=0
-for name in model divider_phase four_state signoff_function flow_place place_checks signoff_early; do
+for name in model eco_clock_judge divider_phase four_state signoff_function flow_place place_checks signoff_early; do
   if [ ! -f "$logs/$name.result" ]; then
     failed=$((failed + 1))
     echo "FAIL  $name: did not run ($logs/$name.log)"

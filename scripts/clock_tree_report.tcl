@@ -258,6 +258,7 @@ set default_slew_limit [expr {([info exists ::env(CHECK_CLOCK_SLEW_PS)] ? $::env
 # mode, such as an unselected mux input, counts for the clocks whose network
 # it is on.
 set network_pins {}
+set network_pin_objects {}
 set untimed_pins 0
 foreach pin [get_pins -hierarchical *] {
   if {![sta::is_clock $pin]} {
@@ -309,6 +310,7 @@ foreach pin [get_pins -hierarchical *] {
   foreach clock [dict keys $clocks] {
     dict lappend network_pins $clock [list [expr {max($rise, $fall)}] $rise $fall $kind $cell $name]
   }
+  dict set network_pin_objects $name $pin
 }
 
 dict for {name pins} $sinks {
@@ -396,6 +398,7 @@ foreach name [lsort [dict keys $sinks]] {
 # part, launching on A or capturing on B.
 puts $report [format "%-8s %-8s %7s %8s %9s %9s %9s  %s" from to launch capture "earliest" "latest" "skew ps" "earliest and latest sink"]
 set crossings 0
+set crossing_figures {}
 foreach from $synchronous {
   set outputs {}
   dict for {output pin} $launch_pin {
@@ -454,6 +457,7 @@ foreach from $synchronous {
     puts $report [format "%-8s %-8s %7d %8d %9s %9s %9s  %s %s %s" $from $to [dict size $launches] [dict size $captures] \
       [ps [lindex $earliest 0]] [ps [lindex $latest 0]] [ps $skew] [get_full_name [lindex $earliest 1]] \
       [get_full_name [lindex $latest 1]] $note]
+    lappend crossing_figures "$from $to [ps $skew] [get_full_name [lindex $earliest 1]] [get_full_name [lindex $latest 1]]"
     verdict [expr {$skew * 1e12 <= $skew_limit}] "crossing $from to $to" \
       "[ps $skew] ps over [dict size $launches] + [dict size $captures] sinks (limit $skew_limit ps)[expr {$note ne "" ? ", estimate: earliest or latest sink is a macro pin" : ""}]"
     incr crossings
@@ -524,6 +528,39 @@ foreach name [lsort [dict keys $sinks]] {
 }
 close $report
 puts "Report: $report_file"
+
+# FIGURES FOR THE ECO
+# With CHECK_FIGURES set, the figures above and every clock network pin with
+# its slew, direction and net go to a file of one record a line, which the
+# ECO's clock judge (scripts/eco_clock_judge.py) compares across databases.
+if {[info exists ::env(CHECK_FIGURES)] && $::env(CHECK_FIGURES) ne ""} {
+  set figures [open $::env(CHECK_FIGURES) w]
+  puts $figures "mode $mode corner $corner"
+  foreach name [lsort [dict keys $spread]] {
+    lassign [dict get $spread $name] low high low_pin high_pin
+    puts $figures "insertion $name [ps $high] [get_full_name $high_pin]"
+    puts $figures "skew $name [ps [expr {$high - $low}]] [get_full_name $low_pin] [get_full_name $high_pin]"
+  }
+  foreach entry $crossing_figures {
+    puts $figures "crossing $entry"
+  }
+  set written_pins {}
+  dict for {name pins} $network_pins {
+    foreach entry $pins {
+      lassign $entry worst rise fall kind cell pin
+      puts $figures "slew $name [ps $worst] $pin"
+      if {![dict exists $written_pins $pin]} {
+        dict set written_pins $pin 1
+        set sta_pin [dict get $network_pin_objects $pin]
+        set net [$sta_pin net]
+        puts $figures "pin $pin [get_property $sta_pin direction] [expr {$net ne "NULL" ? [get_full_name $net] : "-"}] $kind"
+      }
+    }
+  }
+  puts $figures "end"
+  close $figures
+  puts "Figures: $::env(CHECK_FIGURES)"
+}
 
 } message]} {
   puts "FAIL $label: $message"

@@ -24,7 +24,8 @@ STAGES = [
     ("route", ["flow/grt_pre.tcl", "flow/grt_repair.tcl", "flow/eco_open.tcl", "flow/eco_hold.tcl",
                "flow/eco_legalize.tcl", "scripts/timing_report.tcl"], ["GLOBAL ROUTE", "DETAILED ROUTE"],
      "5_3_fillcell.odb"),
-    ("eco", ["flow/eco*.tcl", "scripts/timing_report.tcl"], ["ECO"], "5_route.odb"),
+    ("eco", ["flow/eco*.tcl", "flow/eco_clock_figures.sh", "scripts/timing_report.tcl", "scripts/clock_tree_report.tcl",
+             "scripts/eco_clock_judge.py"], ["ECO"], "5_route.odb"),
     ("final", ["flow/final_pre.tcl", "flow/layer_rc.tcl"], ["FINISH"], "6_final.gds"),
 ]
 
