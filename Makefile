@@ -204,6 +204,12 @@ clean:
 ci:
 	bash scripts/ci.sh
 
+# LONG BENCH
+# The testbench's drop_wrap run, which simulates 22.3 ms and so stays out of signoff's bench runs.
+.PHONY: long-bench
+long-bench:
+	bash scripts/long_bench.sh $(NUM_CORES)
+
 # HAND-OFF VIEWS
 # Each corner is written in its own session, so the fast views keep the fast clock-to-output. A corner has a normal
 # view for setup and a minimum view for hold.

@@ -17,6 +17,7 @@ SYMBOL_CYCLES = 1096 * 8
 CHECK_HOLD = int(3.5 * US)
 REQUEST_HOLD = int(3.0 * US)
 TRAILING = 320  # cycles into the next symbol's cyclic prefix, more than a basic frame for the pipeline to empty
+REPEAT_MARGIN = 4 * 32  # four basic frames, more than the slips and the ingress pipeline
 
 DEFAULT_UES = [
     {"prbs": range(0, 10), "amplitude": 95.0, "modulation": "qpsk", "delay": 0.3},
@@ -102,6 +103,7 @@ class Case:
         self.end = None
         self.symbols_needed = 4
         self.tune = None
+        self.repeat = None
 
     def first_symbol(self):
         return first_symbol_after(self.hyperframe)
@@ -161,6 +163,19 @@ def request_beats(case, tags):
     return sorted(beats, key=lambda beat: beat[0])
 
 
+def repeat_span(case, stream):
+    """First input cycle and extra plays of the hyperframe that fills the gap between two symbols' windows."""
+    after, before = case.repeat
+    hyperframe_cycle = stream.byte_cycle(case.hyperframe * model.BASIC_FRAMES_PER_HYPERFRAME *
+                                         model.BYTES_PER_BASIC_FRAME)
+    earliest = stream.instant_cycle(window_last(case.symbol(after))) + REPEAT_MARGIN
+    latest = stream.instant_cycle(signal.symbol_useful_start(case.symbol(before)) - 80) - REPEAT_MARGIN
+    first = hyperframe_cycle + -(-(earliest - hyperframe_cycle) // model.HYPERFRAME_WORDS) * model.HYPERFRAME_WORDS
+    count = (latest - first) // model.HYPERFRAME_WORDS - 1
+    assert count > 0, "%s: no hyperframe to repeat" % case.name
+    return first, count
+
+
 def run_model(words, beats, stalls, dump=None, keep_values=False):
     sync, k_flags, data = words
     return model.UplinkModel(dump_directory=dump, keep_values=keep_values).run(sync, k_flags, data, beats, stalls)
@@ -185,6 +200,16 @@ def build(case, dump=None, keep_values=False):
     if case.tune is not None:
         case.tune(case, first)
         beats = request_beats(case, tags)
+
+    # The stall anchors come from the stream as generated. The later runs see the repeated hyperframe, whose words
+    # differ from the generated ones only in windows that the stall drops.
+    repeat = None
+    if case.repeat is not None:
+        repeat = repeat_span(case, stream)
+        start, count = repeat
+        end = start + model.HYPERFRAME_WORDS
+        after = end + count * model.HYPERFRAME_WORDS
+        words = tuple(np.concatenate([array[:end]] + [array[start:end]] * count + [array[after:]]) for array in words)
     second = run_model(words, beats, stalls)
     kind = case.end[0]
     if kind == "window":
@@ -198,6 +223,13 @@ def build(case, dump=None, keep_values=False):
 
     for a, b in zip(final.tags, second.tags):
         assert a["cycle"] == b["cycle"] and a["tau"] == b["tau"], "truncation changed the run"
+    if repeat is not None:
+        changed = (repeat[0] + model.HYPERFRAME_WORDS, repeat[0] + (repeat[1] + 1) * model.HYPERFRAME_WORDS)
+        assert changed[1] < end_cycle, "%s: the repeated hyperframe runs past the stream end" % case.name
+        for tag in final.tags:
+            last = tag.get("last_cycle", end_cycle)
+            assert not (tag["captured"] and tag["cycle"] < changed[1] and last >= changed[0]), \
+                "%s: the window of symbol start %d holds repeated words" % (case.name, tag["number"])
     checks = []
     for anchor, address in case.checks:
         cycle = anchor_cycle(final.tags, anchor)
@@ -217,7 +249,7 @@ def build(case, dump=None, keep_values=False):
     for start, length in stalls:
         run_cycles = max(run_cycles, start + length + int(70 * US))
     return {"case": case, "stream": stream, "model": final, "words": truncated, "beats": beats, "stalls": stalls,
-            "checks": checks, "end_cycle": end_cycle, "run_cycles": run_cycles}
+            "checks": checks, "end_cycle": end_cycle, "run_cycles": run_cycles, "repeat": repeat}
 
 
 # FILE OUTPUT
@@ -234,8 +266,13 @@ def write_case(result, directory):
             os.remove(os.path.join(directory, stale))
     final = result["model"]
     sync, k_flags, data = result["words"]
+    lines = range(len(data))
+    if result["repeat"] is not None:
+        start, count = result["repeat"]
+        lines = list(range(start + model.HYPERFRAME_WORDS)) + \
+            list(range(start + (count + 1) * model.HYPERFRAME_WORDS, len(data)))
     write_lines(os.path.join(directory, "cpri.hex"), [
-        "%010x" % ((int(sync[i]) << 36) | (int(k_flags[i]) << 32) | int(data[i])) for i in range(len(data))])
+        "%010x" % ((int(sync[i]) << 36) | (int(k_flags[i]) << 32) | int(data[i])) for i in lines])
     write_lines(os.path.join(directory, "requests.hex"), [
         "%027x" % ((cycle << 73) | (last << 72) | (keep << 64) | value) for cycle, last, keep, value in result["beats"]])
     write_lines(os.path.join(directory, "expected.hex"), [
@@ -247,9 +284,11 @@ def write_case(result, directory):
     if result["checks"]:
         write_lines(os.path.join(directory, "checks.hex"), ["%024x" % ((cycle << 64) | (address << 48) | value)
                                                             for cycle, address, value in result["checks"]])
-    params = [len(data), len(result["beats"]), len(final.beats), len(final.symbols), final.dropped, final.slips_late,
+    params = [len(lines), len(result["beats"]), len(final.beats), len(final.symbols), final.dropped, final.slips_late,
               final.slips_early, final.estimates_applied, len(result["stalls"]), len(result["checks"]),
               result["run_cycles"], final.discarded, len(final.tags)]
+    if result["repeat"] is not None:
+        params += list(result["repeat"])
     write_lines(os.path.join(directory, "params.hex"), ["%08x" % value for value in params])
 
 
@@ -273,6 +312,15 @@ def linear_drift(first, rate, start=0.0):
     """Timing offset growing by `rate` samples a symbol, `start` at the first window's centre."""
     centre = window_center(first)
     return [(centre - 40000, start - rate * 40000 / 1096), (centre + 40000, start + rate * 40000 / 1096)]
+
+
+def ramped_drift(first, symbols, start_rate, end_rate, step=8):
+    """Timing offset whose rate moves linearly from `start_rate` to `end_rate` over `symbols` symbols."""
+    points = []
+    for k in range(-step, symbols + 2 * step, step):
+        offset = start_rate * k + (end_rate - start_rate) * k * k / (2.0 * symbols)
+        points.append((window_center(first + k), offset))
+    return points
 
 
 def stepped_drift(first, offsets):
@@ -597,6 +645,28 @@ def tag_restarts():
                         lambda cycle: write_packet(cycle, [(0x03, 0 | (10 << 8)), (0x04, 0x7000)], tag=5))]
     c.end = ("trailing", 7, TRAILING)
     c.length = start + 2 * SYMBOL_CYCLES
+    return c
+
+
+@case
+def drop_wrap():
+    c = Case("drop_wrap", seed=141, hyperframe=1234 * 150 + 7)
+    c.mask = list(range(2, 14))
+    c.registers = ([(0x02, 0x3FFC), (0x05, 0x2000C000), (0x06, 0x100)], [])
+    c.noise = 30.0
+    c.drift = ramped_drift(c.symbol(0), 311, -0.01, -0.03)
+    # Symbol 7 is position 0. The stall holds it and symbol 8 (position 1, in the other half) until 25 us after the
+    # start of symbol 306, so the 298 windows in between are dropped, 256 of them at reference positions. Symbol 307
+    # (position 6) is the first reference captured after it, 257 reference positions after symbol 6. An end 10 us
+    # into the window of symbol 306 puts its drop inside the 20 us margin. The drift is negative, so that the
+    # offset the loop misses during the stall moves the window into its own cyclic prefix, not into the next symbol.
+    # Between the windows of symbols 8 and 307 the input repeats one hyperframe, which keeps cpri.hex small.
+    c.stalls = [((7, "end", 5.0), (306, "start", 25.0))]
+    c.checks = checks_at(7, 0.3, LOOP_REGISTERS + [0x22]) + checks_at(307, 0.3, [0x22, 0x27]) + \
+        checks_at(309, 0.3, LOOP_REGISTERS + [0x22]) + checks_at(310, 0.3, LOOP_REGISTERS)
+    c.repeat = (8, 307)
+    c.end = ("trailing", 311, TRAILING)
+    c.symbols_needed = 312
     return c
 
 

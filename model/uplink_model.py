@@ -16,6 +16,7 @@ SAMPLES_PER_SLOT = 7680
 HYPERFRAMES_PER_FRAME = 150
 BASIC_FRAMES_PER_HYPERFRAME = 256
 BYTES_PER_BASIC_FRAME = 128
+HYPERFRAME_WORDS = BASIC_FRAMES_PER_HYPERFRAME * BYTES_PER_BASIC_FRAME // 4
 CPRI_CYCLES_PER_US = 122.88
 FFT_SIZE = 1024
 CARRIERS = 8
@@ -637,8 +638,9 @@ class UplinkModel:
         tag["shift_counts"] = shifts.tolist()
         estimator = None
         if tag["reference"]:
-            # Epoch changes and restarts are counted without wrapping, so any number of them between two
-            # reference symbols breaks the pair, where the 4-bit epoch and alignment count would match again.
+            # Epoch changes, restarts and dropped reference windows are counted without wrapping, so any number
+            # of them between two reference symbols breaks the pair, where the 4-bit epoch, the alignment count
+            # and the 8-bit sequence number would match again.
             store = self.store
             if (store is not None and store["sequence"] == (tag["sequence"] - 1) % 256
                     and store["changes"] == tag["changes"]):
@@ -763,6 +765,8 @@ class UplinkModel:
                     tag["captured"] = self.schedule.window_start(cycle, guaranteed)
                     if not tag["captured"]:
                         self.dropped += 1
+                        if tag["reference"]:
+                            self.changes += 1
                         self._note("drop", cycle)
                     window = np.zeros((CARRIERS, FFT_SIZE, 2), dtype=np.int64)
                 if window is None or n < 0:
@@ -907,8 +911,17 @@ def read_hex(path):
     return values
 
 
+def repeat_hyperframe(words, first, count):
+    """Input words with the hyperframe at line `first` played `count` more times after itself."""
+    end = first + HYPERFRAME_WORDS
+    return words[:end] + words[first:end] * count + words[end:]
+
+
 def load_case(directory):
     words = read_hex(os.path.join(directory, "cpri.hex"))
+    params = read_hex(os.path.join(directory, "params.hex"))
+    if len(params) > 14 and params[14] > 0:
+        words = repeat_hyperframe(words, params[13], params[14])
     sync = np.array([(word >> 36) & 1 for word in words], dtype=np.int64)
     k_flags = np.array([(word >> 32) & 0xF for word in words], dtype=np.int64)
     data = np.array([word & 0xFFFFFFFF for word in words], dtype=np.int64)

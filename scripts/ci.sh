@@ -42,6 +42,7 @@ echo "ci: $cores cores, $function_cores for the function group, $flow_cores for 
   step divider_phase bash scripts/divider_phase.sh
   step four_state bash scripts/four_state.sh
   step signoff_function signoff_run -j "$function_cores" --only lock,design,bench,coverage,mutants
+  step long_bench bash scripts/long_bench.sh "$function_cores"
 ) &
 function_side=$!
 
@@ -72,7 +73,7 @@ fi
 # SUMMARY
 passed=0
 failed=0
-for name in model eco_clock_judge divider_phase four_state signoff_function flow_place place_checks signoff_early; do
+for name in model eco_clock_judge divider_phase four_state signoff_function long_bench flow_place place_checks signoff_early; do
   if [ ! -f "$logs/$name.result" ]; then
     failed=$((failed + 1))
     echo "FAIL  $name: did not run ($logs/$name.log)"

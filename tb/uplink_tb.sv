@@ -12,6 +12,7 @@ module uplink_tb;
   localparam int STALL_DEPTH    = 256;
   localparam int CHECK_DEPTH    = 1024;
   localparam int CARRIERS       = 8;
+  localparam int HYPERFRAME_WORDS = 8192;
   localparam int ERROR_LIMIT    = 20;
   localparam real CPRI_PERIOD   = 8.138;
   localparam real PKT_PERIOD    = 2.56;
@@ -122,7 +123,10 @@ module uplink_tb;
   logic [63:0]  stall_lines [STALL_DEPTH];
   logic [95:0]  check_lines [CHECK_DEPTH];
   logic [31:0]  params [PARAM_DEPTH];
-  int           cpri_lines;
+  int           cpri_lines;             // stream words, with the repeats
+  int           cpri_file_lines;
+  int           repeat_first;           // line of cpri.hex that starts the repeated hyperframe
+  int           repeat_count;           // extra plays of that hyperframe
   int           request_lines;
   int           expected_lines;
   int           symbol_count;
@@ -290,14 +294,19 @@ module uplink_tb;
     for (int i = 0; i < PARAM_DEPTH; i++)
       params[i] = '0;
     $readmemh({directory, "params.hex"}, params);
-    cpri_lines     = int'(params[0]);
-    request_lines  = int'(params[1]);
-    expected_lines = int'(params[2]);
-    symbol_count   = int'(params[3]);
-    stall_count    = int'(params[8]);
-    check_count    = int'(params[9]);
-    run_cycles     = int'(params[10]);
-    if (cpri_lines <= 0 || cpri_lines > CPRI_DEPTH || request_lines > REQUEST_DEPTH || expected_lines > EXPECTED_DEPTH ||
+    cpri_file_lines = int'(params[0]);
+    repeat_first    = int'(params[13]);
+    repeat_count    = int'(params[14]);
+    cpri_lines      = cpri_file_lines + repeat_count * HYPERFRAME_WORDS;
+    request_lines   = int'(params[1]);
+    expected_lines  = int'(params[2]);
+    symbol_count    = int'(params[3]);
+    stall_count     = int'(params[8]);
+    check_count     = int'(params[9]);
+    run_cycles      = int'(params[10]);
+    if (cpri_file_lines <= 0 || cpri_file_lines > CPRI_DEPTH || repeat_count < 0 ||
+        (repeat_count > 0 && repeat_first + HYPERFRAME_WORDS > cpri_file_lines) ||
+        request_lines > REQUEST_DEPTH || expected_lines > EXPECTED_DEPTH ||
         symbol_count > SYMBOL_DEPTH || stall_count > STALL_DEPTH || check_count > CHECK_DEPTH) begin
       fail($sformatf("case %s has sizes the bench cannot hold (params.hex)", name));
       finish_run();
@@ -444,7 +453,7 @@ module uplink_tb;
       "registers":         registers_run();
       "uplane_header":     uplane_header_run();
       "config_change", "dropped_reference", "misaligned", "tone_full_scale", "drift_low_snr", "slips_both",
-      "epoch_wrap", "alignment_loss", "loss_unlock", "tag_stall", "tag_restarts":
+      "epoch_wrap", "alignment_loss", "loss_unlock", "tag_stall", "tag_restarts", "drop_wrap":
                            case_run();
       "in_flight":         in_flight_run();
       default:             fail($sformatf("unknown test %s", name));
@@ -559,12 +568,25 @@ module uplink_tb;
     stall_count = 0;
     check_count = 0;
     cpri_lines = 0;
+    cpri_file_lines = 0;
+    repeat_first = 0;
+    repeat_count = 0;
     request_lines = 0;
     expected_lines = 0;
     run_cycles = 0;
   endfunction
 
   // CPRI DRIVER
+  function automatic int file_line(int position);
+    int repeat_end = repeat_first + (repeat_count + 1) * HYPERFRAME_WORDS;
+
+    if (repeat_count == 0 || position < repeat_first)
+      return position;
+    if (position < repeat_end)
+      return repeat_first + (position - repeat_first) % HYPERFRAME_WORDS;
+    return position - repeat_count * HYPERFRAME_WORDS;
+  endfunction
+
   always @(posedge cpri_clk) begin : cpri_driver
     if (cpri_garbage) begin
       cpri_rx_sync <= 1'b1;
@@ -572,7 +594,7 @@ module uplink_tb;
       cpri_rx_data <= $urandom;
     end else if (stream_on) begin
       if (stream_next < cpri_lines) begin
-        {cpri_rx_sync, cpri_rx_k, cpri_rx_data} <= cpri_words[stream_next];
+        {cpri_rx_sync, cpri_rx_k, cpri_rx_data} <= cpri_words[file_line(stream_next)];
         if (stream_next == 0)
           stream_start_time = $realtime;
       end else if (stream_next < cpri_lines + 4 * restart_bursts) begin
