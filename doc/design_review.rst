@@ -112,7 +112,7 @@ gate copies on a balanced core_clk distribution) was read in the same way, and D
      - serious
      - A store-only flag, set at each restart, each new epoch and each dropped reference window and cleared by each
        reference tag, so the first reference symbol captured after a restart or a drop only stores.
-     - bench ``reference_restart``, ``restart_wrap``, ``drop_wrap``
+     - bench ``reference_restart``, ``restart_wrap``; long bench ``drop_wrap``
    * - DR-12
      - A flop divider behind the first tree stage puts its clock-to-out (89 to 103 ps at SS) and the bypass mux (about 50 ps)
        into every divided path. With the divided domains across the die, their leaves land near 390 to 440 ps at SS, which
