@@ -235,6 +235,15 @@ placement parasitics unless the record says otherwise. DRC counts are not given 
      - 
      - 
      - drop_wrap fails on c249a7f's symbol_capture (20 errors) and passes on 84eb292; signoff bench 17 of 17
+   * - flow-9
+     - 84eb292 RTL, 5fe4b3c placement, 1762803 ECO
+     - clock tree (running)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - eco-4
      - 1762803 judge on flow-8's databases
      - clock figures before and after flow-8's ECO
@@ -249,5 +258,5 @@ placement parasitics unless the record says otherwise. DRC counts are not given 
 Records: ``flow-1_first_synthesis_and_placement.rst``, ``bench-1_yosys_read_simulation.rst``,
 ``flow-2_placement_with_scan.rst``, ``bench-2_function_group.rst``, ``flow-3_full_pass.rst``, ``flow-4_routed_to_gds.rst``,
 ``checks-1_own_check_faults.rst``, ``cts-1_tree_trials.rst``, ``flow-5_gated_clocks.rst``, ``eco-1_extracted_repair.rst``, ``release-1.rst``, ``eco-3_incremental_route.rst``, ``cts-2_regional_tree_trials.rst``,
-``flow-6_regional_clock_gates.rst``, ``hold-1_one_corner_sessions.rst``, ``flow-7_one_corner_repair.rst``, ``bench-3_header_and_in_flight.rst``, ``shift-1_clock_gates_in_shift.rst``, ``flow-8_mended_rtl.rst``, ``bench-4_drop_wrap.rst``, ``eco-4_clock_judge.rst``. The CI timing runs ci-1 to ci-8 are
+``flow-6_regional_clock_gates.rst``, ``hold-1_one_corner_sessions.rst``, ``flow-7_one_corner_repair.rst``, ``bench-3_header_and_in_flight.rst``, ``shift-1_clock_gates_in_shift.rst``, ``flow-8_mended_rtl.rst``, ``bench-4_drop_wrap.rst``, ``eco-4_clock_judge.rst``, ``flow-9_drop_wrap_and_clock_judge.rst``. The CI timing runs ci-1 to ci-8 are
 recorded in the README.

@@ -7,18 +7,20 @@ drift: a phase ramp across the bins for the fractional part, a one-sample window
 on the reference-signal symbols by a least-squares slope and tracked by a second-order loop. The block is hardened flat in
 ASAP7 at a 1.0 GHz core clock with on-block 500 MHz and 250 MHz divided clocks, with 21 SRAM macros.
 
-**Release 1.1 is in progress and not signed off.** Its RTL (commit 5cf4d5f) sends O-RAN's 18-byte U-plane header
+**Release 1.1 is in progress and not signed off.** Its RTL (commit 84eb292) sends O-RAN's 18-byte U-plane header
 with startSymbolId 0 to 13, keeps a loss of CPRI alignment in order with the instants already received, gives symbol
 tag entries only to captured windows and frees them when the symbol has left, and breaks reference pairing after any
-number of configuration changes or restarts (runs/bench-3_header_and_in_flight.rst). The shift SDC times every flop
-behind the clock gates at its real clock arrival (runs/shift-1_clock_gates_in_shift.rst). Run flow-8 lays this RTL out
-from an empty build folder, with its ECO on the routed database, and `make signoff NUM_CORES=12` at commit cec9377
-runs every check on it in both modes at SS, TT and FF (runs/flow-8_mended_rtl.rst). That run gave SIGNOFF FAIL with 25 checks
-passed. Slack failed on its misses, setup at SS (-15.5 ps at one capture read-mux endpoint) and hold at FF (-17.1 ps on
-195 endpoints), and also because the pending file still held a row for hold at TT, under which nothing failed. Record
-failed only because the pending file still held its row (the run recorded its figures in runs/signoff.csv). Both rows
-are removed. Electrical (11 data pins over 320 ps of slew at SS, 1 at TT) and clocks (56 clock pins over 60 ps at TT)
-failed only on their pending rows. `signoff run --release` was not run. Release 1.0 below is the last release.
+number of configuration changes, restarts or dropped reference symbols (runs/bench-3_header_and_in_flight.rst,
+runs/bench-4_drop_wrap.rst). The shift SDC times every flop behind the clock gates at its real clock arrival
+(runs/shift-1_clock_gates_in_shift.rst). The ECO keeps a clock change only where the extracted routes show it lowering
+the slew it repairs with no insertion, skew or crossing figure worse behind it (runs/eco-4_clock_judge.rst).
+
+Run flow-9 lays out the RTL of 84eb292 with this ECO from synthesis. It has reached the route stage; its ECO, final
+stage and `make signoff` have not run, so no figure of this RTL's layout is given here yet. The last laid-out and signed
+figures below are those of run flow-8, the RTL of commit 5cf4d5f (before the dropped-reference mend) with the ECO before
+the clock judge. That run's `make signoff NUM_CORES=12` at commit cec9377 gave SIGNOFF FAIL with 25 checks passed, on
+setup at SS (-15.5 ps at one capture read-mux endpoint) and hold at FF (-17.1 ps on 195 endpoints) and on two pending rows
+that it left empty, since removed. `signoff run --release` was not run. Release 1.0 below is the last release.
 
 **Release 1.0 (commit dbaa2e9) is not signed off.** Its `make signoff` gave SIGNOFF OPEN: 26 checks pass, and slack
 (setup at SS -19.1 ps, hold at FF -2.4 ps) and electrical (13 data pins over 320 ps of slew at SS, 15 at FF) fail only on
@@ -46,6 +48,9 @@ macros, not wires).
 
 ### Release 1.1, work in progress
 
+Run flow-9 (runs/flow-9_drop_wrap_and_clock_judge.rst) lays out commit 84eb292 and has not reached sign-off. The table
+gives run flow-8, the layout of the RTL before the dropped-reference mend, and the bench runs of the present RTL.
+
 Run flow-8 (runs/flow-8_mended_rtl.rst) was built from an empty build folder with `python3 scripts/stages.py --cores 12`:
 synthesis through the route stage at the commits that its record names, then the ECO and the final stage at commit
 9b9b887, whose stage inputs are those of cec9377. `make signoff NUM_CORES=12` at cec9377 then found every stage up to
@@ -54,6 +59,7 @@ date and ran the checks, 72 minutes for signoff and 14 for the own checks.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Mended header, alignment loss, tag entries, pairing wraps | each test fails before its mend and passes after | each of the twelfth run's tests fails on commit 831281c and passes on 5cf4d5f | bench-3 |
+| Pairing across 256 dropped reference symbols | the test fails before the mend and passes after | the long bench's drop_wrap fails on c249a7f's symbol_capture (20 errors) and passes on 84eb292; signoff's bench 17 of 17 on 84eb292, 37.1 s of simulation | bench-4 |
 | Eight transforms per symbol | at most 42,000 core cycles | 41,763 (FIGURE transform_cycles) | flow-8 signoff bench |
 | Latency, last CPRI sample to last U-plane beat | at most 60 us | 44.44 us (FIGURE latency_ns) | flow-8 signoff bench |
 | Bench, coverage, mutants, gate-level bench | pass | 17 of 17, 48 s of simulation; lines 98.8%, branches 98.4%; mutants 30 of 30 caught and control mutants 18 of 20 (two survivors, below); gatesim 24 of 24 on the synthesized and the final netlist | flow-8 signoff |
@@ -86,17 +92,22 @@ Open for release 1.1:
   and in trial eco-2.
 * Data slew misses at 11 pins at SS, the worst at the clk_q gate's SE pin, and 56 clock pins are
   over signoff's 60 ps at TT. Neither was traced.
-* The clock trees miss the insertion caps (core_clk 470.5 ps at SS against 350, clk_h 446.5 and clk_q 444.0 against
-  420), core_clk's skew (91.1 ps) and the clk_q to core_clk crossing (88.2 ps). The ECO put a BUFx12f repeater between
-  the trunk and the nine distribution buffers, which it estimated from placement. Routed, the two halves of that run
-  read 1,251 and 2,438 ohm in signoff's SPEF, the nine inputs see 126.4 ps of slew at SS, and the clocks behind the
-  trunk arrive 45 to 48 ps later than in the ECO's estimate (cpri_clk, which has no trunk, 4 ps earlier). At the tree stage core_clk's latest arrival was already 368.3 ps; four attempts at the tree
-  stage are recorded (trials 8 to 11 of cts-2).
+* In run flow-8 the clock trees miss the insertion caps (core_clk 470.5 ps at SS against 350, clk_h 446.5 and clk_q
+  444.0 against 420), core_clk's skew (91.1 ps) and the clk_q to core_clk crossing (88.2 ps). Its ECO put a BUFx12f
+  repeater between the trunk and the nine distribution buffers, which it estimated from placement, and the clocks behind
+  the trunk arrived 45 to 48 ps later than in its estimate. Before that ECO, core_clk's latest register arrival was
+  already 426.3 ps at SS in the extracted routes (368.3 ps at the tree stage's placement estimate); four attempts at the
+  tree stage are recorded (trials 8 to 11 of cts-2). The ECO's clock judge keeps such a repeater out, and the
+  insertion caps stay missed.
 * CI takes 44 minutes with six cores (ci-8), over the 20 minutes aimed at. The flow through global placement alone takes
   29 minutes on four of them.
-* Two weaknesses are listed in record bench-3 and have no test: the 8-bit reference sequence number can still pair
-  across exactly 256 reference positions without a store, and a tag entry freed between a symbol start and its window's
-  first sample does not save that window (reasoned).
+* A weakness listed in record bench-3 has no test: a tag entry freed between a symbol start and its window's first
+  sample does not save that window (reasoned). Record bench-4 lists the limits of the drop_wrap test: among them, no
+  case writes REFERENCE_MASK between a tag and its dropped window, and the long bench runs outside gatesim, coverage and
+  mutants.
+* Run flow-9's ECO, final stage and `make signoff` have not run, so neither the dropped-reference mend nor the ECO's
+  clock judge has a sign-off figure. The judge was run only on run flow-8's databases (record eco-4), and its
+  taking-back route was not finished there.
 * `signoff run --release` was not run on release 1.1.
 * The cell count, the scan chain split and the surviving mutants of release 1.0 (below) stay as they are.
 
@@ -195,8 +206,9 @@ The project needs the installed `signoff` command, OpenROAD with OpenROAD-flow-s
 Verilator, Icarus Verilog, KLayout and Python 3 with NumPy. `scripts/install_deps.sh` installs the packages and stops if a tool
 is missing. `scripts/routed_picture.sh`, which is not part of CI, also needs ImageMagick's `convert`.
 
-* `make ci` is the test command that CI runs (`.ci/run`). The function group (the model's checks, the divider-phase and
-  four-state simulations, `signoff run signoff/uplink_converter.toml --only lock,design,bench,coverage,mutants`) runs beside
+* `make ci` is the test command that CI runs (`.ci/run`). The function group (the model's checks, the ECO clock judge's
+  cases, the divider-phase and four-state simulations, `signoff run signoff/uplink_converter.toml --only
+  lock,design,bench,coverage,mutants`, then the long bench) runs beside
   the flow through global placement, and then `signoff run --early` on the placed database runs beside the placement,
   floorplan and scan checks. `CI_CORES` sets the threads the two sides share. It ends with a line `ci: N passed, M failed`.
 * `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` run one stage each from the
@@ -207,6 +219,9 @@ is missing. `scripts/routed_picture.sh`, which is not part of CI, also needs Ima
   TT and FF with extracted parasitics) and `scripts/own_checks.sh`. It took 3 hours 19 minutes through GDS and 44.5 minutes
   for the checks on 14 threads from an empty build folder in the release run, and is not part of CI.
 * `make own-checks-faults` runs each own check on an input with a planted fault, which it must report.
+* `make long-bench` (`scripts/long_bench.sh`) builds the top-level bench with Verilator and runs its drop_wrap test,
+  which simulates 22.3 ms and so stays out of signoff's bench runs (about 3.5 minutes).
+* `bash scripts/eco_clock_judge_test.sh` runs the ECO's clock judge on the cases in `tests/cases/eco_clock_judge`.
 * `make views`, `make check-views`, `make check-views-faults` and `make integration-figures` are described under
   Hand-off views. They read the final database and are not part of CI.
 * `scripts/own_checks.sh` runs the project's own checks on the final database: clock-tree insertion, skew per domain and
@@ -214,9 +229,13 @@ is missing. `scripts/routed_picture.sh`, which is not part of CI, also needs Ima
   simulations.
 * `make route` repairs the global routes with the slow corner alone, then repairs hold at FF in a session of the fast
   corner alone (`flow/eco_hold.tcl`, within the SS setup slack that a slow-corner report of the same routes lists), and
-  routes the block. `make eco` runs the ECO in sessions of one corner each: the SS repair with its setup list
-  (`flow/eco.tcl`), the hold session at FF (`flow/eco_hold.tcl`) and the routing session (`flow/eco_finish.tcl`), then the
-  extraction and a timing report per corner. `make shift-clock-probe` shows the shift-mode clocks through the clock gates
+  routes the block. `make eco` runs the ECO in sessions of one corner each: a clock trial that makes the clock repeaters
+  alone, routes and extracts them (`flow/eco_clock_trial.tcl`) and keeps those that the clock judge bears out
+  (`scripts/eco_clock_judge.py` on the figures of `flow/eco_clock_figures.sh`), the SS repair with the kept repeaters and
+  its setup list (`flow/eco.tcl`), the hold session at FF (`flow/eco_hold.tcl`) and the routing session
+  (`flow/eco_finish.tcl`), then the extraction, the clock judge against the routed database (a clock change behind a
+  worse figure is taken back by `flow/eco_clock_undo.tcl` and routed again, and one still worse fails the stage), and a
+  timing report per corner. `make shift-clock-probe` shows the shift-mode clocks through the clock gates
   in OpenSTA on a tree-built database (runs/shift-1_clock_gates_in_shift.rst). `scripts/corner_probe.tcl` compares a database's hold with one corner and with both corners loaded
   (runs/hold-1_one_corner_sessions.rst).
 * `scripts/layout_picture.sh ODB PNG` draws a placed database; with `PICTURE_CLOCK=1` it also marks the clock
