@@ -66,7 +66,8 @@ route-hold:
 
 # The ECO reads the routed database (5_3_fillcell.odb) and writes 5_route.odb,
 # which the final stage reads. Each session loads one corner (see route). The
-# clock trial makes the clock repeaters alone, routes and extracts them, and
+# clock trial (eco-trial, a stage of its own) makes the clock repeaters alone,
+# routes and extracts them, and
 # keeps only the changes that lower the slew they repair and leave every
 # insertion, skew and crossing figure that rests on a sink behind them, in
 # both modes at both corners, no worse (scripts/eco_clock_judge.py, figures of
@@ -79,19 +80,7 @@ route-hold:
 # changes behind a worse figure are taken back and their nets routed again,
 # and a figure still worse behind a clock change fails the stage and removes
 # its database.
-eco: $(RESULTS)/5_3_fillcell.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
-	  ECO_EXTRACT_ODB=5_3_fillcell.odb ECO_EXTRACT_SPEF=5_4_eco_before.spef
-	flow/eco_clock_figures.sh $(BUILD) 5_3_fillcell.odb 5_4_eco_before.spef 5_4_eco_clock_before
-	$(ORFS) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/eco_clock_trial.tcl RUN_LOG_NAME_STEM=5_4_eco_clock_trial \
-	  ECO_INPUT_ODB=5_3_fillcell.odb ECO_INPUT_SDC=5_1_grt.sdc ECO_INPUT_SPEF=5_4_eco_before.spef \
-	  ECO_CLOCK_CHANGES=5_4_eco_clock_trial.txt ECO_ROUTE_STEM=5_4_eco_clock_trial ECO_OUTPUT_ODB=5_4_eco_clock_trial.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_trial \
-	  ECO_EXTRACT_ODB=5_4_eco_clock_trial.odb ECO_EXTRACT_SPEF=5_4_eco_clock_trial.spef
-	flow/eco_clock_figures.sh $(BUILD) 5_4_eco_clock_trial.odb 5_4_eco_clock_trial.spef 5_4_eco_clock_trial
-	python3 scripts/eco_clock_judge.py --tolerance 0 --changes $(RESULTS)/5_4_eco_clock_trial.txt \
-	  --before $(RESULTS)/5_4_eco_clock_before --after $(RESULTS)/5_4_eco_clock_trial \
-	  --report $(REPORTS)/5_4_eco_clock_trial.rpt --keep $(RESULTS)/5_4_eco_clock_kept.txt
+eco: $(RESULTS)/5_4_eco_clock_kept.txt
 	$(ORFS) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_INPUT_ODB=5_3_fillcell.odb ECO_INPUT_SDC=5_1_grt.sdc ECO_INPUT_SPEF=5_4_eco_before.spef \
 	  ECO_CLOCK_TRIAL_CHANGES=5_4_eco_clock_trial.txt ECO_CLOCK_KEEP=5_4_eco_clock_kept.txt ECO_CLOCK_CHANGES=5_4_eco_clock.txt \
@@ -126,6 +115,21 @@ eco: $(RESULTS)/5_3_fillcell.odb
 	    RUN_LOG_NAME_STEM=5_4_eco_report_$$corners || exit 1; \
 	done
 
+eco-trial: $(RESULTS)/5_3_fillcell.odb
+	rm -f $(RESULTS)/5_4_eco_clock_kept.txt
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+	  ECO_EXTRACT_ODB=5_3_fillcell.odb ECO_EXTRACT_SPEF=5_4_eco_before.spef
+	flow/eco_clock_figures.sh $(BUILD) 5_3_fillcell.odb 5_4_eco_before.spef 5_4_eco_clock_before
+	$(ORFS) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/eco_clock_trial.tcl RUN_LOG_NAME_STEM=5_4_eco_clock_trial \
+	  ECO_INPUT_ODB=5_3_fillcell.odb ECO_INPUT_SDC=5_1_grt.sdc ECO_INPUT_SPEF=5_4_eco_before.spef \
+	  ECO_CLOCK_CHANGES=5_4_eco_clock_trial.txt ECO_ROUTE_STEM=5_4_eco_clock_trial ECO_OUTPUT_ODB=5_4_eco_clock_trial.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_trial \
+	  ECO_EXTRACT_ODB=5_4_eco_clock_trial.odb ECO_EXTRACT_SPEF=5_4_eco_clock_trial.spef
+	flow/eco_clock_figures.sh $(BUILD) 5_4_eco_clock_trial.odb 5_4_eco_clock_trial.spef 5_4_eco_clock_trial
+	python3 scripts/eco_clock_judge.py --tolerance 0 --changes $(RESULTS)/5_4_eco_clock_trial.txt \
+	  --before $(RESULTS)/5_4_eco_clock_before --after $(RESULTS)/5_4_eco_clock_trial \
+	  --report $(REPORTS)/5_4_eco_clock_trial.rpt --keep $(RESULTS)/5_4_eco_clock_kept.txt
+
 final: $(RESULTS)/5_route.odb
 	$(ORFS) do-final do-gds
 
@@ -139,7 +143,9 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb
 	$(MAKE) cts
 $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/4_cts.odb
 	$(MAKE) route
-$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb
+$(RESULTS)/5_4_eco_clock_kept.txt: $(RESULTS)/5_3_fillcell.odb
+	$(MAKE) eco-trial
+$(RESULTS)/5_route.odb: $(RESULTS)/5_4_eco_clock_kept.txt
 	$(MAKE) eco
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(MAKE) final

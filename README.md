@@ -211,7 +211,8 @@ is missing. `scripts/routed_picture.sh`, which is not part of CI, also needs Ima
   lock,design,bench,coverage,mutants`, then the long bench) runs beside
   the flow through global placement, and then `signoff run --early` on the placed database runs beside the placement,
   floorplan and scan checks. `CI_CORES` sets the threads the two sides share. It ends with a line `ci: N passed, M failed`.
-* `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` run one stage each from the
+* `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco-trial`, `make eco`, `make final` run one
+  stage each from the
   database of the stage before, under `build/flow`. `make synth` ends with `make check-synth`, which fails the stage and
   removes its database unless the netlist holds both copies of the capture read select, each feeding only its half. `make flow` runs every stage whose inputs changed, by content
   (`scripts/stages.py`), through GDS.
@@ -229,9 +230,10 @@ is missing. `scripts/routed_picture.sh`, which is not part of CI, also needs Ima
   simulations.
 * `make route` repairs the global routes with the slow corner alone, then repairs hold at FF in a session of the fast
   corner alone (`flow/eco_hold.tcl`, within the SS setup slack that a slow-corner report of the same routes lists), and
-  routes the block. `make eco` runs the ECO in sessions of one corner each: a clock trial that makes the clock repeaters
-  alone, routes and extracts them (`flow/eco_clock_trial.tcl`) and keeps those that the clock judge bears out
-  (`scripts/eco_clock_judge.py` on the figures of `flow/eco_clock_figures.sh`), the SS repair with the kept repeaters and
+  routes the block. `make eco-trial` makes the ECO's clock repeaters alone on the routed database, routes and extracts
+  them (`flow/eco_clock_trial.tcl`) and lists those that the clock judge bears out (`scripts/eco_clock_judge.py` on the
+  figures of `flow/eco_clock_figures.sh`). `make eco` then runs the ECO in sessions of one corner each: the SS repair
+  with the kept repeaters and
   its setup list (`flow/eco.tcl`), the hold session at FF (`flow/eco_hold.tcl`) and the routing session
   (`flow/eco_finish.tcl`), then the extraction, the clock judge against the routed database (a clock change behind a
   worse figure is taken back by `flow/eco_clock_undo.tcl` and routed again, and one still worse fails the stage), and a
