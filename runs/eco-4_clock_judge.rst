@@ -100,4 +100,15 @@ on three threads, to free the cores for run flow-9, so its routed and extracted 
 pin access and first pass over the whole block cost that time even for seven nets, which the ECO's clock trial and a
 taking-back pay again at twelve threads.
 
-Not run: the clock trial itself (``flow/eco_clock_trial.tcl``) on flow-8's database; it runs first in run flow-9's ECO.
+Making the changes again
+------------------------
+
+Two probe sessions (scripts not committed) ran the opening of the ECO and ``flow/eco_clock_repeaters.tcl`` on flow-8's
+5_3_fillcell.odb with its SPEF, without routing. The first, as the trial does, made the same 16 repeaters as flow-8's
+ECO had (the same nets, loads and places in its log) and listed them. The second was given that list and a keep list
+without the trunk and pkt_clk changes: it made the 16 again with the same cell names, found them equal to the list, and
+took back the two (``remove_buffers``), which left ``clock_trunk_1_clock`` with its driver and nine loads again and 14
+repeaters in place.
+
+Not run: the clock trial's route and extraction (``flow/eco_clock_trial.tcl`` in full) on flow-8's database; it runs
+first in run flow-9's ECO.
