@@ -22,8 +22,8 @@ stages through routing is that of run flow-8 apart from the scan stitch fix belo
      - 22.2
      - 14,611 flops in 16 chains of 402 to 1,019
    * - clock tree
-     - running
-     -
+     - 23.6
+     - core_clk's latest arrival 400.2 ps in the placement estimate (run flow-8: 368.3)
    * - global route and repair, detailed route
      - not reached
      -
@@ -50,3 +50,25 @@ takes three: the synthesis key had changed, but the flow's synthesis target foun
 whose content was the same, and did not run Yosys again. So ``scripts/stages.py`` leans on file dates for synthesis,
 and a key change without a newer input file would leave an old netlist under a new stamp. The third start's RTL was
 newer than the outputs, and synthesis ran in full.
+
+Tree stage
+----------
+
+The project's clock-tree check (``scripts/clock_tree_report.tcl``, functional mode, placement estimate with M5 clock
+wires) on 4_cts.odb:
+
+.. code-block:: text
+
+   FAIL clock_tree func slow insertion core_clk: 400.2 ps (cap 350 ps)
+   FAIL clock_tree func slow skew core_clk: 81.5 ps (limit 80 ps), estimate: earliest or latest sink is a macro pin
+   PASS clock_tree func slow insertion clk_h: 391.3 ps (cap 420 ps), estimate: latest sink is macro pin u_reference_memory.g_macro[3].u_sram.u_macro/clk
+   PASS clock_tree func slow insertion clk_q: 397.1 ps (cap 420 ps)
+   PASS clock_tree func slow crossing clk_q to core_clk: 77.8 ps over 455 + 169 sinks (limit 80 ps), estimate: earliest or latest sink is a macro pin
+   FAIL clock_tree func slow slew core_clk: 101.8 ps at clock_distribution_4_0/A (BUFx16f_ASAP7_75t_SL), 11 of 4831 pins over (limit 80.0 ps from set_max_transition -clock_path)
+   FAIL clock_tree func slow slew cpri_clk: 123.2 ps at clkbuf_leaf_72_cpri_clk/A (BUFx16f_ASAP7_75t_SL), 20 of 3831 pins over (limit 80.0 ps from set_max_transition -clock_path)
+
+The tree is built by the same scripts as run flow-8's, on a netlist that differs by the flop and the few gates of the
+mend, and comes out worse: core_clk's latest register arrival is 32 ps later (400.2 against 368.3 ps) and its skew 81.5
+ps against 42.9 ps, the widest spread now between a working-memory macro pin (318.7 ps) and the latest register. The
+cause was not traced. The distribution buffers at the central tap again see about 100 ps of slew, which is where
+flow-8's ECO put its trunk repeater.
