@@ -69,6 +69,6 @@ wires) on 4_cts.odb:
 
 The tree is built by the same scripts as run flow-8's, on a netlist that differs by the flop and the few gates of the
 mend, and comes out worse: core_clk's latest register arrival is 32 ps later (400.2 against 368.3 ps) and its skew 81.5
-ps against 42.9 ps, the widest spread now between a working-memory macro pin (318.7 ps) and the latest register. The
+ps against 42.9 ps, the widest spread now between a capture macro pin (318.7 ps, u_capture_memory.g_macro[1]) and the latest register. The
 cause was not traced. The distribution buffers at the central tap again see about 100 ps of slew, which is where
 flow-8's ECO put its trunk repeater.
