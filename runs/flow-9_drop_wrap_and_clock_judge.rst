@@ -29,7 +29,7 @@ stages through routing is that of run flow-8 apart from the scan stitch fix belo
      - no overflow; setup -396.0 to -102.8 ps (``u_capture_memory.read_top[17]``), hold -49.2 to +9.2 ps (run flow-8:
        -242.6 to -66.9 ps)
    * - hold at FF on the global routes
-     - about 20
+     - 12.8
      - 4,110 delay cells (run flow-8: 2,951), hold at FF -59.1 to +6.3 ps in the session's estimate; the whole block
        routed globally again, no overflow, 1,389,350 um
    * - detailed route
