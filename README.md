@@ -81,7 +81,7 @@ date and ran the checks, 72 minutes for signoff and 14 for the own checks.
 | DRC, LVS, routing, crossings, equivalence, RTL, SDC, structure | pass | all pass | flow-8 signoff |
 | Power, func workload at TT | | 145.2 mW (estimate: SRAM power from Liberty and the specification's figures); clock network 6.68 mW | flow-8 signoff power; `make integration-figures` |
 | Hand-off views against the flat block | within 25 ps at every port | largest 6.0 ps in setup (SS) and 4.0 ps in hold (FF); `make check-views-faults` reports its three planted faults | flow-8 `make views check-views check-views-faults` |
-| CI | about 20 minutes | 7 of 7 in 2,656 s on a clean clone of commit 919464c with an empty HOME and `CI_CORES=6`, beside the own checks of run flow-8 (**over**) | ci-8 |
+| CI | about 20 minutes | 9 of 9 in 4,719 s on a clean clone of commit e4aee4f with an empty HOME and `CI_CORES=4`, beside run flow-9's clock tree, global and detailed route (**over**); ci-8: 7 of 7 in 2,656 s with `CI_CORES=6` | ci-9 |
 
 Open for release 1.1:
 
@@ -99,8 +99,9 @@ Open for release 1.1:
   already 426.3 ps at SS in the extracted routes (368.3 ps at the tree stage's placement estimate); four attempts at the
   tree stage are recorded (trials 8 to 11 of cts-2). The ECO's clock judge keeps such a repeater out, and the
   insertion caps stay missed.
-* CI takes 44 minutes with six cores (ci-8), over the 20 minutes aimed at. The flow through global placement alone takes
-  29 minutes on four of them.
+* CI takes 79 minutes with four cores beside a layout run (ci-9) and took 44 minutes with six (ci-8), over the 20
+  minutes aimed at. The function group on one core (2,589 s for signoff's bench, coverage and mutants, then 237 s for
+  the long bench) and the flow through global placement (1,690 s on three) are the two long sides.
 * A weakness listed in record bench-3 has no test: a tag entry freed between a symbol start and its window's first
   sample does not save that window (reasoned). Record bench-4 lists the limits of the drop_wrap test: among them, no
   case writes REFERENCE_MASK between a tag and its dropped window, and the long bench runs outside gatesim, coverage and
