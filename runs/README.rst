@@ -237,13 +237,13 @@ placement parasitics unless the record says otherwise. DRC counts are not given 
      - drop_wrap fails on c249a7f's symbol_capture (20 errors) and passes on 84eb292; signoff bench 17 of 17
    * - flow-9
      - 84eb292 RTL, 5fe4b3c placement, 1762803 ECO
-     - clock tree (running)
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - detailed route (ECO not run)
+     - -102.8 after the global-route repair
+     - -619.8 after the global-route repair
+     - +6.3 at FF in the hold session's estimate (4,110 delay cells)
+     - none
+     - 0 after the route stage (164.5 minutes of detailed route)
+     - tree stage: core_clk latest arrival 400.2 ps at the placement estimate
    * - eco-4
      - 1762803 judge on flow-8's databases
      - clock figures before and after flow-8's ECO

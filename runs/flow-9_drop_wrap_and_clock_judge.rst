@@ -2,7 +2,7 @@ flow-9: the dropped-reference mend laid out, with the ECO's clock judge
 =======================================================================
 
 Run flow-9 lays out the RTL of commit 84eb292 (the dropped-reference mend of record bench-4) from synthesis with
-``python3 scripts/stages.py --cores 12 --through route`` in ``/var/cache/uplink_build``, with the flow of commit
+``python3 scripts/stages.py --cores 12 --through route``, then ``--through eco-trial``, in ``/var/cache/uplink_build``, with the flow of commit
 1762803, whose ECO keeps a clock change only where the extracted routes bear it out (record eco-4). The flow of the
 stages through routing is that of run flow-8 apart from the scan stitch fix below.
 
@@ -33,9 +33,13 @@ stages through routing is that of run flow-8 apart from the scan stitch fix belo
      - 4,110 delay cells (run flow-8: 2,951), hold at FF -59.1 to +6.3 ps in the session's estimate; the whole block
        routed globally again, no overflow, 1,389,350 um
    * - detailed route
+     - 164.5 (route stage 210.4 in all)
+     - 37,354, 5,399, 3,449, 82, 8, 8, 0 violations; 1,177,221 um; 32.7 GB peak at 12 threads (run flow-8: 148.3
+       minutes)
+   * - ECO clock trial (eco-trial)
      - running
-     -
-   * - ECO, final, ``make signoff``
+     - started at the end of the session that ran the stages before
+   * - ECO repair sessions, final, ``make signoff``
      - not run
      -
 

@@ -15,8 +15,9 @@ runs/bench-4_drop_wrap.rst). The shift SDC times every flop behind the clock gat
 (runs/shift-1_clock_gates_in_shift.rst). The ECO keeps a clock change only where the extracted routes show it lowering
 the slew it repairs with no insertion, skew or crossing figure worse behind it (runs/eco-4_clock_judge.rst).
 
-Run flow-9 lays out the RTL of 84eb292 with this ECO from synthesis. It has reached the route stage; its ECO, final
-stage and `make signoff` have not run, so no figure of this RTL's layout is given here yet. The last laid-out and signed
+Run flow-9 lays out the RTL of 84eb292 with this ECO from synthesis. It is routed (0 violations after the detailed
+route); its ECO, final stage and `make signoff` have not run, so no sign-off figure of this RTL's layout is given here
+yet. The last laid-out and signed
 figures below are those of run flow-8, the RTL of commit 5cf4d5f (before the dropped-reference mend) with the ECO before
 the clock judge. That run's `make signoff NUM_CORES=12` at commit cec9377 gave SIGNOFF FAIL with 25 checks passed, on
 setup at SS (-15.5 ps at one capture read-mux endpoint) and hold at FF (-17.1 ps on 195 endpoints) and on two pending rows
