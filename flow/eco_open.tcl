@@ -130,10 +130,13 @@ proc eco_delay_cells {path_ends setup_of stages} {
   }
   return $count
 }
-# Cell names continue from those that an earlier session gave.
+# Cell names continue from those that an earlier session gave. insert_buffer
+# adds a running number to each name (eco_hold_0 became eco_hold_025813 in
+# run flow-9), so the digits are read as decimal, not as an octal literal.
 set ::eco_hold_name 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^eco_hold_(\d+)$} [$inst getName] -> number] && $number >= $::eco_hold_name} {
+  if {[regexp {^eco_hold_(\d+)$} [$inst getName] -> digits] && [scan $digits %d number] == 1 &&
+      $number >= $::eco_hold_name} {
     set ::eco_hold_name [expr {$number + 1}]
   }
 }

@@ -37,8 +37,8 @@ stages through routing is that of run flow-8 apart from the scan stitch fix belo
      - 37,354, 5,399, 3,449, 82, 8, 8, 0 violations; 1,177,221 um; 32.7 GB peak at 12 threads (run flow-8: 148.3
        minutes)
    * - ECO clock trial (eco-trial)
-     - running
-     - started at the end of the session that ran the stages before
+     - 13.4, stopped; started again
+     - the first start stopped in the trial session's opening (below)
    * - ECO repair sessions, final, ``make signoff``
      - not run
      -
@@ -84,3 +84,16 @@ mend, and comes out worse: core_clk's latest register arrival is 32 ps later (40
 ps against 42.9 ps, the widest spread now between a capture macro pin (318.7 ps, u_capture_memory.g_macro[1]) and the latest register. The
 cause was not traced. The distribution buffers at the central tap again see about 100 ps of slew, which is where
 flow-8's ECO put its trunk repeater.
+
+ECO clock trial
+---------------
+
+The first start of the eco-trial stage extracted the routed database and wrote the clock figures before the ECO, then
+stopped in the trial session's opening with ``can't use invalid octal number as operand of "+"``. The opening
+(``flow/eco_open.tcl``) continues the names of earlier delay cells from the digits after ``eco_hold_``, and
+insert_buffer had named the route stage's first delay cell ``eco_hold_025813``, which Tcl reads as a bad octal
+literal. Run flow-8's names had happened to be valid octal. The digits are now read as decimal (commit below). The
+script is also an input of the route stage, whose hold session ran it on a database without delay cells, where both
+versions set the same first name. So the route stage's stamp was written again by hand for the new key
+(``stages.py``'s key function over the present files) instead of routing again for 3.5 hours; this rests on that
+reasoning, not on a second route.
