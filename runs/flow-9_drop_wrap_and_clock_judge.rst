@@ -92,7 +92,7 @@ The first start of the eco-trial stage extracted the routed database and wrote t
 stopped in the trial session's opening with ``can't use invalid octal number as operand of "+"``. The opening
 (``flow/eco_open.tcl``) continues the names of earlier delay cells from the digits after ``eco_hold_``, and
 insert_buffer had named the route stage's first delay cell ``eco_hold_025813``, which Tcl reads as a bad octal
-literal. Run flow-8's names had happened to be valid octal. The digits are now read as decimal (commit below). The
+literal. Run flow-8's names had happened to be valid octal. The digits are now read as decimal (commit ebe3f7c). The
 script is also an input of the route stage, whose hold session ran it on a database without delay cells, where both
 versions set the same first name. So the route stage's stamp was written again by hand for the new key
 (``stages.py``'s key function over the present files) instead of routing again for 3.5 hours; this rests on that
