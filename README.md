@@ -107,6 +107,9 @@ Open for release 1.1:
   sample does not save that window (reasoned). Record bench-4 lists the limits of the drop_wrap test: among them, no
   case writes REFERENCE_MASK between a tag and its dropped window, and the long bench runs outside gatesim, coverage and
   mutants.
+* In run flow-9 the route stage's stamp was written again by hand after a fix to the ECO's opening script, which the
+  route stage also reads, on the reasoning in record flow-9 rather than a second route. `scripts/stages.py` leans on
+  file dates for synthesis: a key change without a newer input file leaves the old netlist under a new stamp.
 * Run flow-9's ECO, final stage and `make signoff` have not run, so neither the dropped-reference mend nor the ECO's
   clock judge has a sign-off figure. The judge was run only on run flow-8's databases (record eco-4), and its
   taking-back route was not finished there.
