@@ -37,8 +37,9 @@ stages through routing is that of run flow-8 apart from the scan stitch fix belo
      - 37,354, 5,399, 3,449, 82, 8, 8, 0 violations; 1,177,221 um; 32.7 GB peak at 12 threads (run flow-8: 148.3
        minutes)
    * - ECO clock trial (eco-trial)
-     - 13.4, stopped; started again
-     - the first start stopped in the trial session's opening (below)
+     - 13.4, then 45, both stopped
+     - the first start stopped in the trial session's opening (below); the second made 22 repeaters and was stopped
+       in its detailed route's first pass (522 violations at 70%) at the end of the session
    * - ECO repair sessions, final, ``make signoff``
      - not run
      -
