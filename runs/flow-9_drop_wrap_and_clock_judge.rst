@@ -37,9 +37,10 @@ stages through routing is that of run flow-8 apart from the scan stitch fix belo
      - 37,354, 5,399, 3,449, 82, 8, 8, 0 violations; 1,177,221 um; 32.7 GB peak at 12 threads (run flow-8: 148.3
        minutes)
    * - ECO clock trial (eco-trial)
-     - 13.4, then 45, both stopped
-     - the first start stopped in the trial session's opening (below); the second made 22 repeaters and was stopped
-       in its detailed route's first pass (522 violations at 70%) at the end of the session
+     - 13.4 and 45, both stopped; then 108.3
+     - the first start stopped in the trial session's opening (below); the second was stopped in its detailed route's
+       first pass at the end of a session; the third made 22 repeaters, routed them (81.4 minutes of detailed route:
+       723, 229, 188, 1, 0 violations; 1,176,984 um) and kept 15 of them
    * - ECO repair sessions, final, ``make signoff``
      - not run
      -
@@ -98,3 +99,39 @@ script is also an input of the route stage, whose hold session ran it on a datab
 versions set the same first name. So the route stage's stamp was written again by hand for the new key
 (``stages.py``'s key function over the present files) instead of routing again for 3.5 hours; this rests on that
 reasoning, not on a second route.
+
+The third start (``python3 scripts/stages.py --cores 12``, commit 64d5c0e, whose stage inputs are those of ebe3f7c)
+ran the whole stage in 108.3 minutes: extraction and the figures before the ECO (5 minutes), the trial session (22
+repeaters from its SS estimate, legalisation, 81.4 minutes of detailed route, of which 7.4 went to pin access and 36
+each to the first two passes), extraction and the figures after. The judge
+(``reports/5_4_eco_clock_trial.rpt``, tolerance 0) kept 15 changes and took back 7. Figures of the functional mode
+at SS on the extracted routes, before the ECO and with all 22 trial repeaters:
+
+.. code-block:: text
+
+   ok    func slow insertion core_clk: 488.6 -> 453.6 ps at u_working_memory.g_set[1].g_bank[0].u_sram.u_macro/rclk
+   ok    func slow insertion clk_h: 449.8 -> 441.8 ps at u_reference_memory.g_macro[3].u_sram.u_macro/clk
+   ok    func slow insertion clk_q: 504.3 -> 488.9 ps at u_drift_loop.estimate[1]$_DFFE_PP_/CLK
+   worse func slow insertion cpri_clk: 245.3 -> 250.1 ps at u_clock_reset.u_cpri_reset_sync.sync_n$_DFF_PN0_/CLK
+   worse func slow insertion pkt_clk: 185.7 -> 201.1 ps at u_egress_fifo.out_data[2]$_SDFFCE_PP0P_/CLK
+   ok    func slow skew core_clk: 98.1 -> 73.1 ps
+   ok    func slow skew clk_q: 114.1 -> 108.7 ps
+   worse func slow skew cpri_clk: 53.9 -> 68.4 ps
+   worse func slow skew pkt_clk: 29.9 -> 45.2 ps
+   worse func slow crossing clk_h>clk_q: 47.2 -> 49.9 ps
+   worse func slow crossing clk_q>clk_h: 36.1 -> 38.0 ps
+   ok    func slow crossing clk_q>core_clk: 77.2 -> 75.4 ps
+   repeater clock_trunk_1_clock clock_distribution_4_0/A func slow: slew 189.6 -> 63.6 ps, 1 cells, 10645 sinks behind
+   repeater clock_trunk_1_clock clock_distribution_4_0/A: taken back: crossing clk_h>clk_q 47.2 -> 49.9 ps in func slow; ...
+   ECO clock trial: 15 of 22 changes kept
+
+(The lines are cut after the sink names; the report names every change behind each figure.) Before the ECO, this
+run's extracted tree is already over the caps and worse than run flow-8's at the same point (core_clk 488.6 against
+426.3 ps, skew 98.1 against 64.5 ps), with 189.6 ps of slew at the nine distribution buffers after the trunk. The
+trunk's two repeaters (the second from the session's second pass) brought that slew to 63.6 ps and core_clk's insertion
+down by 35 ps, but both were taken back, as was the repeater before clock_distribution_3_1, for the clk_h and clk_q
+crossings that grew by 1.9 and 2.7 ps, well inside their 80 ps limit. The judge holds every change behind either sink
+of a worse figure to account, and one trial of all changes together cannot tell which of them made it worse; so a
+change that helps can go back with one that harms. The pkt_clk repeaters (insertion +15.4 ps, skew +15.3 ps), the
+cpri_clk repeater before clkbuf_leaf_90 (skew +14.5 ps) and the repeater after the clk_q gate's root were taken back
+in the same way.
