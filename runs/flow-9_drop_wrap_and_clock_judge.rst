@@ -135,3 +135,38 @@ of a worse figure to account, and one trial of all changes together cannot tell 
 change that helps can go back with one that harms. The pkt_clk repeaters (insertion +15.4 ps, skew +15.3 ps), the
 cpri_clk repeater before clkbuf_leaf_90 (skew +14.5 ps) and the repeater after the clk_q gate's root were taken back
 in the same way.
+
+ECO
+---
+
+The eco stage followed in the same start. Its SS session made the 22 repeaters again, found them identical to the
+trial's and took back the 7 that the trial had not kept (``ECO clock slew: 15 of 22 changes kept, the others taken
+back``). In its estimate, setup at SS went from -252.4 ps (TNS -5,621.6 ps) on the extracted routes to +7.0 ps, and
+hold at SS from -9.4 to +10.7 ps; 938 nets were handed on. The FF hold session put 1,152 delay cells at endpoint pins
+(hold at FF -23.7 ps before, -19.5 ps left in its estimate after three passes) and handed on 3,022 nets. The routing
+session began from setup -53.2 ps (TNS -154.9 ps) at SS in its estimate and routed those nets in 102.4 minutes of
+detailed route (13,442, 1,136, 767, 2, 0 violations; 1,173,854 um; 34.2 GB peak).
+
+The clock check after the route (``reports/5_4_eco_clock.rpt``, extracted routes, tolerance 0) failed, as it should
+where a kept change is behind a worse figure: ``ECO clock check: FAIL, 2 of 15 changes failed, 24 figures worse, 12 of
+them behind no clock change``. Functional mode at SS, before the ECO and after its route:
+
+.. code-block:: text
+
+   ok    func slow insertion core_clk: 488.6 -> 459.1 ps at u_fft_engine.set_exponent[4]$_SDFFE_PN0P_/CLK, behind clock_distribution_2_0_clock clock_distribution_2_1/A
+   worse func slow insertion clk_h: 449.8 -> 451.8 ps at u_reference_memory.g_macro[3].u_sram.u_macro/clk, behind clock_distribution_2_0_clock clock_distribution_2_1/A
+   ok    func slow insertion clk_q: 504.3 -> 472.5 ps at u_drift_loop.estimate[1]$_DFFE_PP_/CLK
+   ok    func slow insertion cpri_clk: 245.3 -> 236.1 ps
+   worse func slow insertion pkt_clk: 185.7 -> 187.1 ps
+   ok    func slow skew core_clk: 98.1 -> 65.8 ps
+   worse func slow skew clk_h: 59.0 -> 62.7 ps, behind clock_distribution_2_0_clock clock_distribution_2_1/A
+   worse func slow skew cpri_clk: 53.9 -> 54.3 ps, behind clknet_3_2_0_cpri_clk clkbuf_leaf_4_cpri_clk/A
+   worse func slow crossing clk_q>clk_h: 36.1 -> 60.6 ps at u_symbol_capture.restart$_SDFF_PN0_/CLK u_bfp_compressor.prb_mantissas[61]$_DFFE_PP_/CLK
+   worse func slow crossing clk_q>core_clk: 77.2 -> 90.6 ps, behind clock_distribution_2_0_clock clock_distribution_2_1/A
+   worse func slow crossing clk_h>core_clk: 51.0 -> 54.4 ps, behind clock_distribution_2_0_clock clock_distribution_2_1/A
+
+The two failed changes, the repeater before clock_distribution_2_1 and the cpri_clk repeater before clkbuf_leaf_4, were
+taken back by ``flow/eco_clock_undo.tcl`` (``ECO clock undo: 2 nets to route again``), and their nets routed again.
+Twelve worse figures lie behind no clock change, so the ECO's data changes or its routing moved them; the largest is
+the clk_q to clk_h crossing at SS (36.1 to 60.6 ps, within its 80 ps limit). These are listed by the judge and do not
+fail it.
