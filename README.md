@@ -49,8 +49,9 @@ macros, not wires).
 
 ### Release 1.1, work in progress
 
-Run flow-9 (runs/flow-9_drop_wrap_and_clock_judge.rst) lays out commit 84eb292 and has not reached sign-off. The table
-gives run flow-8, the layout of the RTL before the dropped-reference mend, and the bench runs of the present RTL.
+Run flow-9 (runs/flow-9_drop_wrap_and_clock_judge.rst) lays out commit 84eb292 through the ECO, whose clock trial and
+clock check ran on it, and has not reached the final stage's sign-off. The table gives run flow-8, the layout of the RTL
+before the dropped-reference mend, and the bench runs of the present RTL; run flow-9's clock figures follow it.
 
 Run flow-8 (runs/flow-8_mended_rtl.rst) was built from an empty build folder with `python3 scripts/stages.py --cores 12`:
 synthesis through the route stage at the commits that its record names, then the ECO and the final stage at commit
@@ -110,9 +111,19 @@ Open for release 1.1:
 * In run flow-9 the route stage's stamp was written again by hand after a fix to the ECO's opening script, which the
   route stage also reads, on the reasoning in record flow-9 rather than a second route. `scripts/stages.py` leans on
   file dates for synthesis: a key change without a newer input file leaves the old netlist under a new stamp.
-* Run flow-9's ECO, final stage and `make signoff` have not run, so neither the dropped-reference mend nor the ECO's
-  clock judge has a sign-off figure. The judge was run only on run flow-8's databases (record eco-4), and its
-  taking-back route was not finished there.
+* Run flow-9's final stage and `make signoff` have not run, so neither the dropped-reference mend nor the ECO's clock
+  judge has a sign-off figure. Its ECO ran with the clock judge (record flow-9). On the extracted routes before the
+  ECO, core_clk's latest register arrival at SS is 488.6 ps (run flow-8: 426.3), clk_h's 449.8 and clk_q's 504.3 ps,
+  core_clk's skew 98.1 ps, and the nine distribution buffers after the trunk see 189.6 ps of slew. The trial routed
+  22 repeaters and kept 15; the trunk's two (slew 189.6 to 63.6 ps, core_clk 488.6 to 453.6 ps) went back for the
+  clk_h and clk_q crossings, 1.9 and 2.7 ps worse and inside their limit. After the ECO's route the check failed two
+  of the 15 (core_clk 459.1 ps, skew 65.8 ps, clk_q to core_clk crossing 90.6 ps behind one of them), and they were
+  taken back and routed again.
+* The clock judge holds every change behind either sink of a worse figure to account, and one trial of all changes
+  together cannot tell which change made a figure worse, so a change that helps goes back with one that harms.
+  Twelve figures worse after the ECO's route lie behind no clock change (the largest the clk_q to clk_h crossing at
+  SS, 36.1 to 60.6 ps); they are listed and do not fail the check. Each of its detailed routes runs the router's
+  full first passes: 81.4 minutes for the trial's 22 repeaters, and about as long to take back two.
 * `signoff run --release` was not run on release 1.1.
 * The cell count, the scan chain split and the surviving mutants of release 1.0 (below) stay as they are.
 
