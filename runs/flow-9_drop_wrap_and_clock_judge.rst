@@ -41,7 +41,11 @@ stages through routing is that of run flow-8 apart from the scan stitch fix belo
      - the first start stopped in the trial session's opening (below); the second was stopped in its detailed route's
        first pass at the end of a session; the third made 22 repeaters, routed them (81.4 minutes of detailed route:
        723, 229, 188, 1, 0 violations; 1,176,984 um) and kept 15 of them
-   * - ECO repair sessions, final, ``make signoff``
+   * - ECO (eco)
+     - about 260
+     - 15 clock changes, setup and hold repair, 3,022 nets routed (102.4 minutes, 0 violations); the clock check
+       failed 2 changes, which were taken back and routed again (0 violations); the check then passed with 13
+   * - final, ``make signoff``
      - not run
      -
 
@@ -170,3 +174,31 @@ taken back by ``flow/eco_clock_undo.tcl`` (``ECO clock undo: 2 nets to route aga
 Twelve worse figures lie behind no clock change, so the ECO's data changes or its routing moved them; the largest is
 the clk_q to clk_h crossing at SS (36.1 to 60.6 ps, within its 80 ps limit). These are listed by the judge and do not
 fail it.
+
+The take-back route (detailed route with the other wires kept: 136, 95, 94, 17, 17, 0 violations, about 100
+minutes) and the check after it (``reports/5_4_eco_clock_undo.rpt``) passed: ``ECO clock check: PASS, 0 of 13
+changes failed, 14 figures worse, 14 of them behind no clock change``. Functional mode at SS, extracted routes, before
+the ECO and after it:
+
+.. code-block:: text
+
+   ok    func slow insertion core_clk: 488.6 -> 450.8 ps at u_fft_engine.set_exponent[4]$_SDFFE_PN0P_/CLK
+   ok    func slow insertion clk_h: 449.8 -> 442.4 ps at u_reference_memory.g_macro[3].u_sram.u_macro/clk
+   ok    func slow insertion clk_q: 504.3 -> 472.6 ps at u_drift_loop.estimate[1]$_DFFE_PP_/CLK
+   ok    func slow insertion cpri_clk: 245.3 -> 230.3 ps
+   worse func slow insertion pkt_clk: 185.7 -> 187.0 ps
+   ok    func slow skew core_clk: 98.1 -> 57.6 ps
+   ok    func slow skew clk_q: 114.1 -> 105.2 ps
+   ok    func slow skew clk_h: 59.0 -> 53.3 ps
+   worse func slow crossing clk_q>clk_h: 36.1 -> 60.7 ps at u_symbol_capture.restart$_SDFF_PN0_/CLK u_bfp_compressor.prb_mantissas[61]$_DFFE_PP_/CLK
+   worse func slow crossing clk_q>core_clk: 77.2 -> 82.1 ps at u_symbol_capture.half_slot[2]$_SDFFE_PN0P_/CLK u_fft_engine.set_exponent[4]$_SDFFE_PN0P_/CLK
+   repeater clock_distribution_0_0_clock clock_distribution_0_1/A func slow: slew 111.9 -> 51.6 ps, 1 cells, 1184 sinks behind
+
+So the 13 clock changes left lower every slew they repair (to 26.0 to 51.6 ps at SS) and no figure behind them is
+worse, while insertion stays over the caps (core_clk 450.8 against 350 ps, clk_q 472.6 and clk_h 442.4 against 420),
+clk_q's skew at 105.2 ps and the clk_q to core_clk crossing at 82.1 ps (limit 80) behind no clock change. The trunk
+keeps its 189.6 ps of slew, since both its repeaters went back in the trial. The ECO's timing report on its own
+extraction gives setup at SS WNS -82.7 ps, TNS -732.1 ps (worst ``u_capture_memory.read_top[30]``, the capture read
+mux) and hold at SS +12.9 ps.
+
+The final stage and ``make signoff`` had not run when the session ended, so run flow-9 has no sign-off figure.

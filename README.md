@@ -118,7 +118,10 @@ Open for release 1.1:
   22 repeaters and kept 15; the trunk's two (slew 189.6 to 63.6 ps, core_clk 488.6 to 453.6 ps) went back for the
   clk_h and clk_q crossings, 1.9 and 2.7 ps worse and inside their limit. After the ECO's route the check failed two
   of the 15 (core_clk 459.1 ps, skew 65.8 ps, clk_q to core_clk crossing 90.6 ps behind one of them), and they were
-  taken back and routed again.
+  taken back and routed again; the check then passed with 13 changes. After the ECO, on its own extraction at SS:
+  core_clk 450.8 ps, clk_h 442.4, clk_q 472.6 ps, core_clk's skew 57.6 and clk_q's 105.2 ps, the clk_q to core_clk
+  crossing 82.1 ps (**missed**), the trunk still at 189.6 ps of slew, and setup WNS -82.7 ps at
+  `u_capture_memory.read_top[30]` (TNS -732.1 ps).
 * The clock judge holds every change behind either sink of a worse figure to account, and one trial of all changes
   together cannot tell which change made a figure worse, so a change that helps goes back with one that harms.
   Twelve figures worse after the ECO's route lie behind no clock change (the largest the clk_q to clk_h crossing at
