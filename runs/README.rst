@@ -236,14 +236,14 @@ placement parasitics unless the record says otherwise. DRC counts are not given 
      - 
      - drop_wrap fails on c249a7f's symbol_capture (20 errors) and passes on 84eb292; signoff bench 17 of 17
    * - flow-9
-     - 84eb292 RTL, 5fe4b3c placement, 1762803 ECO
-     - detailed route (ECO not run)
-     - -102.8 after the global-route repair
-     - -619.8 after the global-route repair
-     - +6.3 at FF in the hold session's estimate (4,110 delay cells)
+     - 84eb292 RTL, 5fe4b3c placement, ebe3f7c ECO
+     - ECO with its clock trial and check (final stage and sign-off not run)
+     - -82.7 at SS in the ECO's report on its own extraction
+     - -732.1 at SS in the same report
+     - +12.9 at SS in the same report (1,152 delay cells at FF)
      - none
-     - 0 after the route stage (164.5 minutes of detailed route)
-     - tree stage: core_clk latest arrival 400.2 ps at the placement estimate
+     - 0 after the ECO's route and its take-back route
+     - after the ECO, extracted: core_clk latest arrival 450.8 ps at SS (488.6 before), 13 clock changes kept
    * - eco-4
      - 1762803 judge on flow-8's databases
      - clock figures before and after flow-8's ECO
