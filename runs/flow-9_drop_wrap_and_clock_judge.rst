@@ -175,7 +175,7 @@ Twelve worse figures lie behind no clock change, so the ECO's data changes or it
 the clk_q to clk_h crossing at SS (36.1 to 60.6 ps, within its 80 ps limit). These are listed by the judge and do not
 fail it.
 
-The take-back route (detailed route with the other wires kept: 136, 95, 94, 17, 17, 0 violations, about 100
+The take-back route (detailed route with the other wires kept: 136, 95, 94, 17, 17, 0 violations, about 98
 minutes) and the check after it (``reports/5_4_eco_clock_undo.rpt``) passed: ``ECO clock check: PASS, 0 of 13
 changes failed, 14 figures worse, 14 of them behind no clock change``. Functional mode at SS, extracted routes, before
 the ECO and after it:
@@ -196,8 +196,9 @@ the ECO and after it:
 
 So the 13 clock changes left lower every slew they repair (to 26.0 to 51.6 ps at SS) and no figure behind them is
 worse, while insertion stays over the caps (core_clk 450.8 against 350 ps, clk_q 472.6 and clk_h 442.4 against 420),
-clk_q's skew at 105.2 ps and the clk_q to core_clk crossing at 82.1 ps (limit 80) behind no clock change. The trunk
-keeps its 189.6 ps of slew, since both its repeaters went back in the trial. The ECO's timing report on its own
+clk_q's skew at 105.2 ps and the clk_q to core_clk crossing at 82.1 ps (limit 80) behind no clock change. The nine
+distribution buffers after the trunk still see 188.0 ps of slew (``results/5_4_eco_clock_undo_func_slow.fig``),
+since both the trunk's repeaters went back in the trial. The ECO's timing report on its own
 extraction gives setup at SS WNS -82.7 ps, TNS -732.1 ps (worst ``u_capture_memory.read_top[30]``, the capture read
 mux) and hold at SS +12.9 ps.
 

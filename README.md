@@ -120,13 +120,13 @@ Open for release 1.1:
   of the 15 (core_clk 459.1 ps, skew 65.8 ps, clk_q to core_clk crossing 90.6 ps behind one of them), and they were
   taken back and routed again; the check then passed with 13 changes. After the ECO, on its own extraction at SS:
   core_clk 450.8 ps, clk_h 442.4, clk_q 472.6 ps, core_clk's skew 57.6 and clk_q's 105.2 ps, the clk_q to core_clk
-  crossing 82.1 ps (**missed**), the trunk still at 189.6 ps of slew, and setup WNS -82.7 ps at
+  crossing 82.1 ps (**missed**), 188.0 ps of slew still after the trunk (**missed**), and setup WNS -82.7 ps at
   `u_capture_memory.read_top[30]` (TNS -732.1 ps).
 * The clock judge holds every change behind either sink of a worse figure to account, and one trial of all changes
   together cannot tell which change made a figure worse, so a change that helps goes back with one that harms.
-  Twelve figures worse after the ECO's route lie behind no clock change (the largest the clk_q to clk_h crossing at
-  SS, 36.1 to 60.6 ps); they are listed and do not fail the check. Each of its detailed routes runs the router's
-  full first passes: 81.4 minutes for the trial's 22 repeaters, and about as long to take back two.
+  After the take-back, 14 figures worse than before the ECO lie behind no clock change (the largest the clk_q to clk_h
+  crossing at SS, 36.1 to 60.7 ps); they are listed and do not fail the check. Each of its detailed routes runs the
+  router's full first passes: 81.4 minutes for the trial's 22 repeaters, and about 98 to take back two.
 * `signoff run --release` was not run on release 1.1.
 * The cell count, the scan chain split and the surviving mutants of release 1.0 (below) stay as they are.
 
